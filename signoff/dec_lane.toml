@@ -43,3 +43,9 @@ input_pct = [0.0, 65.0]
 output_pct = [0.0, 65.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# reserved schema bits
+[[allow]]
+what = "unread_input"
+names = ["sch_entry[0]", "sch_entry[1]", "sch_entry[2]"]
+reason = "Bits 2 to 0 of a schema entry are reserved, and the schema table stores only the bits above them."

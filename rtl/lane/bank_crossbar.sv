@@ -167,9 +167,11 @@ module bank_crossbar
     end
 
     assign group_filled[group] = filled;
-    assign entry_bank[group] = bank;
-    assign entry_row[group] = row;
-    assign entry_value[group] = value;
+    for (genvar slot = 0; slot < FIELD_SLOTS; slot++) begin : g_slot
+      assign entry_bank[group][slot] = bank[slot];
+      assign entry_row[group][slot] = row[slot];
+      assign entry_value[group][slot] = value[slot];
+    end
   end
 
   always_ff @(posedge clk) begin

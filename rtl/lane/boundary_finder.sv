@@ -245,8 +245,11 @@ module boundary_finder
 
       item_rows[index] = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        item_rows[index][4*slot +: 4] = chain[slot][index][3:0];
-        item_rows[index][4*SLOTS + slot] = !chain[slot][index][5] && !chain[slot][index][4];
+        code_t slot_code;
+
+        slot_code = chain[slot][index];
+        item_rows[index][4*slot +: 4] = slot_code[3:0];
+        item_rows[index][4*SLOTS + slot] = !slot_code[5] && !slot_code[4];
       end
 
       final_code = chain[SLOTS][index];

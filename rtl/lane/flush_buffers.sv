@@ -126,16 +126,14 @@ module flush_buffers
 
   always_ff @(posedge clk) begin
     if (beat_ready) begin
-      read_beat <= '{
-        heap: beat_heap,
-        index: beat_index,
-        column: beat_column,
-        quarter: beat_quarter,
-        last: beat_last,
-        count: beat_count,
-        stream: beat_stream,
-        batch_end: beat_batch_end
-      };
+      read_beat.heap <= beat_heap;
+      read_beat.index <= beat_index;
+      read_beat.column <= beat_column;
+      read_beat.quarter <= beat_quarter;
+      read_beat.last <= beat_last;
+      read_beat.count <= beat_count;
+      read_beat.stream <= beat_stream;
+      read_beat.batch_end <= beat_batch_end;
       read_addr <= beat_raddr;
       read_partial <= beat_partial;
     end

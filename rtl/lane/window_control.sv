@@ -343,13 +343,16 @@ module window_control
   // end and the start, and the verdict then selects one of the two.
   // A packed varint window that runs past the span keeps its position and
   // leaves one cycle later, at the cost of a cycle per span.
-  function automatic logic leaves(input logic [2:0] state, input logic [4:0] start, input logic [11:0] stop);
+  // Pass the rows in, because an event-driven simulator re-evaluates the
+  // continuous assignment below only when an argument changes.
+  function automatic logic leaves(input logic [16*ROW_BITS-1:0] span_rows, input logic [2:0] state,
+                                  input logic [4:0] start, input logic [11:0] stop);
     logic [ROW_BITS-1:0] start_row;
     logic [4:0]          steps;
     logic                fits;
     logic [4:0]          target;
 
-    start_row = rows[ROW_BITS*start[3:0] +: ROW_BITS];
+    start_row = span_rows[ROW_BITS*start[3:0] +: ROW_BITS];
     steps = 5'd16 - 5'(start[3:0]);
     if (state == MODE_PACKED_FIXED32) begin
       target = {3'b100, start[1:0]};
@@ -369,8 +372,8 @@ module window_control
     endcase
   endfunction
 
-  assign leave = take_verdict ? leaves(verdict_mode, verdict_start, verdict_end)
-                              : leaves(mode, window_start, carry_end);
+  assign leave = take_verdict ? leaves(rows, verdict_mode, verdict_start, verdict_end)
+                              : leaves(rows, mode, window_start, carry_end);
   assign advance = run && leave;
   // Report the segment end as the window leaves the last unit of the segment
   // Waiting for the window to leave costs at most one empty step, and it keeps

@@ -68,11 +68,11 @@ module flush_merger
   logic                        pick_batch_end;
   logic                        pick_last;
 
-  logic                        stage_valid [GRANT_STAGES];
-  logic [1:0]                  stage_lane [GRANT_STAGES];
-  logic [ENTRY_INDEX_BITS-1:0] stage_entry [GRANT_STAGES];
-  logic                        stage_last [GRANT_STAGES];
-  logic [4:0]                  stage_stream [GRANT_STAGES];
+  logic [GRANT_STAGES-1:0]                       stage_valid;
+  logic [GRANT_STAGES-1:0][1:0]                  stage_lane;
+  logic [GRANT_STAGES-1:0][ENTRY_INDEX_BITS-1:0] stage_entry;
+  logic [GRANT_STAGES-1:0]                       stage_last;
+  logic [GRANT_STAGES-1:0][4:0]                  stage_stream;
 
   logic [LANES-1:0]            half0_select;
   logic [LANES-1:0]            half1_select;

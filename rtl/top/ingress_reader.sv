@@ -48,7 +48,8 @@ module ingress_reader
   logic        credit_pending;
   logic        issue;
 
-  assign start_offset = segment_start[active_buffer][3:0];
+  // Select the buffer with constant indexes, which Icarus can elaborate
+  assign start_offset = active_buffer ? segment_start[1][3:0] : segment_start[0][3:0];
   assign finish = segment_end[active_buffer];
   assign last_byte = 11'(finish - 12'd1);
   assign last_half = last_byte[10:4];
@@ -77,7 +78,7 @@ module ingress_reader
       active_marker <= item_marker;
       active_buffer <= item_buffer;
       first_half <= 1'b1;
-      half <= {6'd0, segment_start[item_buffer][4]};
+      half <= {6'd0, item_buffer ? segment_start[1][4] : segment_start[0][4]};
     end else if (issue) begin
       first_half <= 1'b0;
       half <= half + 7'd1;
@@ -161,7 +162,7 @@ module ingress_reader
   end
 
   always_ff @(posedge clk) begin
-    ing_data <= stage_upper ? read_data[stage_buffer][255:128] : read_data[stage_buffer][127:0];
+    ing_data <= stage_buffer ? read_data[1][128*stage_upper +: 128] : read_data[0][128*stage_upper +: 128];
   end
 
   assign reader_idle = !active && !stage_valid;

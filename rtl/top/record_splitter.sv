@@ -372,7 +372,7 @@ module record_splitter
     stage2_last_start <= level3_last;
     stage2_next <= level3_next;
     for (int position = 0; position < 32; position++) begin
-      stage2_count[position] <= level3_count[position][3:0];
+      stage2_count[position] <= 4'(level3_count[position]);
     end
   end
 
@@ -493,7 +493,7 @@ module record_splitter
     stage3_last_start <= level4_last;
     stage3_next <= level5_next;
     for (int position = 0; position < 32; position++) begin
-      stage3_count[position] <= level4_count[position][4:0];
+      stage3_count[position] <= 5'(level4_count[position]);
     end
     stage3_hop_continues <= hop_continues;
     stage3_hop_index <= hop_index;
@@ -615,7 +615,7 @@ module record_splitter
   always_comb begin
     head_type = head;
     if (is_cross) begin
-      head_type = (fate == FATE_NORMAL) ? HEAD_KEEP : HEAD_DROP;
+      head_type = head_t'((fate == FATE_NORMAL) ? HEAD_KEEP : HEAD_DROP);
     end
   end
 
@@ -739,13 +739,13 @@ module record_splitter
             skip_next = 22'd32;
           end else if (!start_in_beat) begin
             source_next = SOURCE_SKIP;
-            head_next = (carried_span == 22'd32) ? HEAD_NONE : head_type;
+            head_next = head_t'((carried_span == 22'd32) ? HEAD_NONE : head_type);
             skip_next = carried_span - 22'd32;
           end else begin
             unique case (selected_kind)
               KIND_NORMAL: begin
-                source_next = (selected_next == NEXT_FAR) ? SOURCE_FAR : SOURCE_SKIP;
-                head_next = (selected_next == 7'd32) ? HEAD_NONE : HEAD_KEEP;
+                source_next = source_t'((selected_next == NEXT_FAR) ? SOURCE_FAR : SOURCE_SKIP);
+                head_next = head_t'((selected_next == 7'd32) ? HEAD_NONE : HEAD_KEEP);
                 skip_next = (selected_next == NEXT_FAR) ? 22'd0 : {15'd0, selected_next} - 22'd32;
               end
               KIND_OVERSIZE: begin
@@ -754,7 +754,7 @@ module record_splitter
                 skip_next = 22'd0;
               end
               KIND_CROSS: begin
-                source_next = (selected_next == EXIT_CROSS31) ? SOURCE_CROSS31 : SOURCE_CROSS30;
+                source_next = source_t'((selected_next == EXIT_CROSS31) ? SOURCE_CROSS31 : SOURCE_CROSS30);
               end
               default: begin
                 mode_next = MODE_DISCARD_FAULT;
@@ -777,7 +777,7 @@ module record_splitter
 
   always_ff @(posedge pass_clk) begin
     if (!rst_n) begin
-      mode <= in_batch ? MODE_DISCARD_RESET : MODE_RUN;
+      mode <= mode_t'(in_batch ? MODE_DISCARD_RESET : MODE_RUN);
       source <= SOURCE_SKIP;
       head <= HEAD_NONE;
       skip <= 22'd0;

@@ -400,14 +400,18 @@ module segment_control
     logic       push_segment;
     logic       segment_toggle;
     logic [1:0] pushes;
+    logic [1:0] head_entry;
 
     always_comb begin
       push_segment = 1'b0;
       segment_toggle = 1'b0;
       for (int k = 0; k < 2; k++) begin
-        if (closed_valid[k] && closed_buffer[k][2:1] == 2'(lane)) begin
+        logic [2:0] closed;
+
+        closed = closed_buffer[k];
+        if (closed_valid[k] && closed[2:1] == 2'(lane)) begin
           push_segment = 1'b1;
-          segment_toggle = closed_buffer[k][0];
+          segment_toggle = closed[0];
         end
       end
     end
@@ -437,8 +441,9 @@ module segment_control
     end
 
     assign item_valid[lane] = queue_count[lane] != 4'd0;
-    assign item_marker[lane] = queue_entry[lane][queue_read[lane]][1];
-    assign item_buffer[lane] = queue_entry[lane][queue_read[lane]][0];
+    assign head_entry = queue_entry[lane][queue_read[lane]];
+    assign item_marker[lane] = head_entry[1];
+    assign item_buffer[lane] = head_entry[0];
   end
 
   assign buffers_empty = (buffer_free == 8'hFF) && (queue_count == '0) && (closed_valid == 2'd0) && !marker_valid;
