@@ -18,13 +18,27 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(CONFIG) $(KIT) $(SDC_FILES) flow/script
 PDN_INPUTS := $(BUILD)/2_floorplan.odb $(CONFIG) flow/scripts/kit.tcl flow/scripts/pdn_$(LEVEL).tcl
 GLOBAL_INPUTS := $(BUILD)/3_pdn.odb $(CONFIG) $(KIT) $(SDC_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 PLACE_INPUTS := $(GLOBAL_INPUTS) flow/scripts/reports.tcl
+ROUTE_CONFIG := $(CONFIG) flow/config/$(LEVEL)_route.tcl $(KIT) $(SDC_FILES) flow/scripts/reports.tcl flow/scripts/keep_references.tcl
+CTS_INPUTS := $(BUILD)/4_place.odb $(ROUTE_CONFIG) flow/scripts/cts.tcl flow/scripts/clock_gate_split.tcl flow/scripts/clock_report.tcl flow/scripts/lane_branch.tcl
+GRT_INPUTS := $(BUILD)/5_cts.odb $(ROUTE_CONFIG) flow/scripts/global_route.tcl
+DRT_INPUTS := $(BUILD)/5_1_grt.odb $(ROUTE_CONFIG) flow/scripts/detail_route.tcl
+FINAL_INPUTS := $(BUILD)/5_2_route.odb $(ROUTE_CONFIG) flow/scripts/final.tcl
+GDS_INPUTS := $(BUILD)/6_final.odb flow/scripts/gds.sh
 
-# The top reads the hardened lane's abstract at every stage from the floorplan on
+# The top reads the hardened lane's abstract at every stage from the floorplan
+# on. Floorplan, grid and placement follow its LEF alone, so that the top can be
+# placed on an early view while the lane is routed, and the clock tree and the
+# routing stages follow its Liberty views as well.
 ifeq ($(LEVEL),ieper_dec)
 LANE_VIEWS := build/lane_views/dec_lane.lef build/lane_views/dec_lane_SS.lib build/lane_views/dec_lane_TT.lib build/lane_views/dec_lane_FF.lib
-FLOORPLAN_INPUTS += $(LANE_VIEWS)
-PDN_INPUTS += $(LANE_VIEWS)
-GLOBAL_INPUTS += $(LANE_VIEWS)
+FLOORPLAN_INPUTS += build/lane_views/dec_lane.lef
+PDN_INPUTS += build/lane_views/dec_lane.lef
+GLOBAL_INPUTS += build/lane_views/dec_lane.lef
+CTS_INPUTS += $(LANE_VIEWS)
+GRT_INPUTS += $(LANE_VIEWS)
+DRT_INPUTS += $(LANE_VIEWS)
+FINAL_INPUTS += $(LANE_VIEWS)
+GDS_INPUTS += build/dec_lane/6_final.gds
 endif
 
 # Run a stage when the hash of its inputs differs from the one kept beside its output
@@ -50,7 +64,7 @@ endef
 
 OPENROAD := openroad -no_init -exit
 
-.PHONY: synth floorplan pdn global place ci-place check-floorplan lane-views lane-view-files top ci ci-signoff ci-early
+.PHONY: synth floorplan pdn global place cts grt route final gds signoff own-checks flat-timing slvt-share four-state target-checks scan-shift ci-place check-floorplan lane-views lane-view-files top ci ci-signoff ci-early
 
 synth:
 	$(call stage,1_synth,yosys -c flow/scripts/synth.tcl,$(BUILD)/1_synth.v,$(SYNTH_INPUTS))
@@ -68,7 +82,26 @@ global: pdn
 place: pdn
 	$(call stage,4_place,$(OPENROAD) flow/scripts/place.tcl,$(BUILD)/4_place.odb,$(PLACE_INPUTS))
 	@cat $(BUILD)/reports/4_place_summary.txt
-	$(call stage,4_picture,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/picture.tcl,$(BUILD)/reports/4_place.png,$(BUILD)/4_place.odb flow/scripts/picture.tcl)
+	$(call stage,4_picture,env STAGE=4_place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/picture.tcl,$(BUILD)/reports/4_place.png,$(BUILD)/4_place.odb flow/scripts/picture.tcl)
+
+cts: place
+	$(call stage,5_cts,$(OPENROAD) flow/scripts/cts.tcl,$(BUILD)/5_cts.odb,$(CTS_INPUTS))
+	@cat $(BUILD)/reports/5_cts_summary.txt
+
+grt: cts
+	$(call stage,5_1_grt,$(OPENROAD) flow/scripts/global_route.tcl,$(BUILD)/5_1_grt.odb,$(GRT_INPUTS))
+	@cat $(BUILD)/reports/5_1_grt_summary.txt
+
+route: grt
+	$(call stage,5_2_route,$(OPENROAD) flow/scripts/detail_route.tcl,$(BUILD)/5_2_route.odb,$(DRT_INPUTS))
+
+final: route
+	$(call stage,6_final,$(OPENROAD) flow/scripts/final.tcl,$(BUILD)/6_final.odb,$(FINAL_INPUTS))
+	@cat $(BUILD)/reports/6_final_summary.txt
+	$(call stage,6_picture,env STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/picture.tcl,$(BUILD)/reports/6_final.png,$(BUILD)/6_final.odb flow/scripts/picture.tcl)
+
+gds: final
+	$(call stage,6_gds,flow/scripts/gds.sh $(LEVEL),$(BUILD)/6_final.gds,$(GDS_INPUTS))
 
 # Lane through global placement, as CI runs it, held to its floorplan
 ci-place:
@@ -79,10 +112,10 @@ PLACED_ODB ?= $(BUILD)/4_place.odb
 check-floorplan:
 	env PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/check_floorplan.tcl
 
-# Lane abstract for the top, one session a view
-LANE_VIEW_INPUTS := build/dec_lane/4_place.odb flow/scripts/lane_abstract.tcl flow/config/dec_lane.tcl flow/constraints/dec_lane_func.sdc $(KIT)
+# Lane views for the top from the routed lane, one session a view
+LANE_VIEW_INPUTS := build/dec_lane/6_final.odb build/dec_lane/6_final.spef flow/scripts/lane_abstract.tcl flow/config/dec_lane.tcl flow/constraints/dec_lane_func.sdc $(KIT)
 lane-views:
-	$(MAKE) place LEVEL=dec_lane
+	$(MAKE) gds LEVEL=dec_lane
 	$(MAKE) LEVEL=dec_lane lane-view-files
 
 lane-view-files:
@@ -91,18 +124,18 @@ lane-view-files:
 	$(call stage,lane_TT,env VIEW=TT $(OPENROAD) flow/scripts/lane_abstract.tcl,build/lane_views/dec_lane_TT.lib,$(LANE_VIEW_INPUTS))
 	$(call stage,lane_FF,env VIEW=FF $(OPENROAD) flow/scripts/lane_abstract.tcl,build/lane_views/dec_lane_FF.lib,$(LANE_VIEW_INPUTS))
 
-# Top through placement on the placed lane's views
+# Top to GDS on the routed lane's views
 top: lane-views
-	$(MAKE) place LEVEL=ieper_dec
+	$(MAKE) gds LEVEL=ieper_dec
 
-# CI: lock, design, bench and mutants at both levels, the lane through global
+# CI: lock, design, bench, mutants and coverage at both levels, the lane through global
 # placement held to its floorplan, and the early constraint checks
 ci: ci-signoff ci-place ci-early
 
 ci-signoff:
 	@mkdir -p build/ci
-	signoff run signoff/ieper_dec.toml --only lock,design,bench,mutants --out build/ci/ieper_dec > build/ci/ieper_dec.log 2>&1 & top=$$!; \
-	signoff run signoff/dec_lane.toml --only lock,design,bench,mutants --out build/ci/dec_lane > build/ci/dec_lane.log 2>&1; lane=$$?; \
+	signoff run signoff/ieper_dec.toml --only lock,design,bench,mutants,coverage --out build/ci/ieper_dec > build/ci/ieper_dec.log 2>&1 & top=$$!; \
+	signoff run signoff/dec_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/dec_lane > build/ci/dec_lane.log 2>&1; lane=$$?; \
 	wait $$top; top=$$?; \
 	cat build/ci/ieper_dec.log build/ci/dec_lane.log; \
 	test $$top -eq 0 -a $$lane -eq 0
@@ -111,3 +144,34 @@ ci-early: ci-place
 	$(MAKE) synth LEVEL=ieper_dec
 	signoff run signoff/dec_lane.toml --early build/dec_lane/4_1_global.odb
 	signoff run signoff/ieper_dec.toml --early build/ieper_dec/1_synth.v
+
+# Sign-off of both levels from a clean build, then the project's own checks
+# The lane is signed off whole before the top, whose levels check reads the
+# lane's report.
+signoff: top
+	signoff run signoff/dec_lane.toml --out build/signoff/dec_lane
+	signoff run signoff/ieper_dec.toml --out build/signoff/ieper_dec
+	$(MAKE) own-checks
+
+own-checks: flat-timing slvt-share four-state target-checks scan-shift
+	$(MAKE) check-floorplan LEVEL=dec_lane
+	$(MAKE) check-floorplan LEVEL=ieper_dec
+
+# Flat timing over the four lanes, from the sign-off runs' netlists and SPEFs
+flat-timing:
+	@status=0; corners="slow fast"; \
+	if [ -f build/signoff/ieper_dec/parasitics/TT.spef ]; then corners="$$corners typical"; \
+	else echo "flat timing: no typical extraction from sign-off, typical corner not run"; fi; \
+	for corner in $$corners; do for mode in func shift; do \
+	  env MODE=$$mode CORNER=$$corner sta -no_init -exit flow/checks/flat_timing.tcl || status=1; done; done; \
+	exit $$status
+
+slvt-share:
+	$(OPENROAD) flow/checks/slvt_share.tcl
+
+four-state:
+	flow/checks/four_state.sh
+	flow/checks/four_state.sh --netlist
+
+target-checks:
+	flow/checks/target_checks.sh

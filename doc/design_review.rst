@@ -6,8 +6,9 @@ Before any design work, the architecture was reviewed against the customer's
 requirements by readers who had no part in writing it. Each read worked
 concrete cases through one kind of failure (ordinary operation, limits, errors
 and mode changes, and the budgets) by hand, without running a flow. A second
-review of the fixed architecture found R12 to R16, and the first synthesis and
-placement runs found R17 and R18. The specification carries
+review of the fixed architecture found R12 to R16, the first synthesis and
+placement runs found R17 and R18, and the first clock trees and checks found
+R19 to R22. The specification carries
 all fixes below, as built. The bench runs are named as in the Ieper-DEC
 specification, section Verification.
 
@@ -210,6 +211,50 @@ in CI.
        are corrected to the measurements. Cutting the decode front end's
        per-byte decoders and row tables is open.
      - Runs 04 and 05
+     - Open
+   * - R19
+     - Found at the lane's first clock tree (run 06): clock gates that drive
+       registers across the lane sit high in the tree, and an enable launched
+       at the registers' latency loses the whole subtree delay. The boundary
+       finder's row gate missed by 268 ps on its enable.
+     - High
+     - Every gate with more than 20 registers is cloned next to each group
+       of at most 20, and the tree is built only to the gates and free
+       registers, so each gate takes the clock about its own delay ahead of
+       its registers.
+     - Run 06, ``flow/scripts/clock_gate_split.tcl``
+     - Passed at the lane's clock tree (run 06)
+   * - R20
+     - Found at the top's first clock tree (run 07): with the lanes on the
+       tree builder's macro tree, the lane pins were clocked late against the
+       top's registers, and hold at the lanes' ingress pins missed by up to
+       374 ps. A wire from the west clock port to the farthest lane takes about
+       460 ps, more than the lane's 330 ps of insertion allows.
+     - High
+     - Each lane pin gets a repeated branch of its own from the clock port.
+       The top's tree is delayed at its root until the latest lane can meet
+       it, and the other lanes get delay buffers at their pins.
+     - Run 07, ``flow/scripts/lane_branch.tcl``
+     - Open until the top's routed run
+   * - R21
+     - Found by the bench checkers: the specification gave the flush bound
+       as 5 cycles whatever ``m_axis_tready`` did before the grant. A chunk
+       granted one cycle after ``m_axis_tready`` was low took 6 cycles in the
+       ``backpressure`` run.
+     - Low
+     - The bound is 6 cycles, as the requirements state, and the checker
+       holds every chunk to it.
+     - ``flow/checks/target_checks.sh``, all runs
+     - Passed
+   * - R22
+     - Found by reading the RTL against the plan: ``m_axis_tready`` is used
+       directly in the output FIFO's free count, not registered at the east
+       edge as the plan says.
+     - Medium
+     - Open. The top's timing meets the east-edge budget with the direct use.
+       A registered ``m_axis_tready`` needs a skid entry in the output FIFO to
+       keep the AXI4-Stream handshake.
+     - Top timing runs
      - Open
 
 The budget read also checked these and found them sound: the window loop

@@ -398,6 +398,25 @@ Top chain  Clock        Path
 4          ``reg_clk``  ``scan_in[4]``, register front end, ``scan_out[4]``
 =========  ===========  =======================================================
 
+Clock trees
+-----------
+
+The flow builds the trees in its own clock tree stage. Every clock gate that
+drives more than 20 registers is cloned next to each group of at most 20 of
+them, split by location, and each clone (``ICGx4``) drives its registers
+directly. The tree builder then balances the gates and the free registers from
+the clock port, so a gate takes the clock only its own delay ahead of its
+registers and its enable loses no more than that. The memories' clock pins are
+taken off the tree while it is built and are then hung on the nearest register
+leaf.
+
+At the top, each lane's clock pin must lead the top's registers by the lane's
+own insertion delay, which the lane's slow view gives as its clock tree path.
+The lane pins are also taken off the tree. Each gets a branch of its own from
+the clock port, with a ``BUFx12`` repeater every 60 um, and then ``BUFx2``
+delay buffers at the pin until its arrival plus the insertion delay meets the
+mean arrival at the top's registers.
+
 Reset structure
 ---------------
 
@@ -682,8 +701,10 @@ grant wire gets no such register, since a second one would exceed the bound.
 
 The placed stub top showed the outer lanes' flush data arriving with +498 ps of
 slack, so ``ROUTE_STAGES_OUTER`` is 0 as built. A chunk is then in the output
-register 5 cycles after its grant, whatever ``m_axis_tready`` did before the
-grant. An assertion in the merger checks the bound on each chunk.
+register 5 cycles after its grant while ``m_axis_tready`` stays high, and 6
+cycles when ``m_axis_tready`` was low just before the grant (R21). An
+assertion in the merger and the bench checker of ``flow/checks`` hold every
+chunk to the bound.
 
 Critical paths
 --------------
@@ -808,6 +829,7 @@ Static IR drop                     1.0% lane,      Sign-off of each level
 Field-dense throughput             7,600 values    ``workload`` run, 7,693
                                    per 1,000
                                    cycles
-Flush bound                        6 cycles        Merger assertion, all runs,
-                                                   5 cycles as built
+Flush bound                        6 cycles        Merger assertion and bench
+                                                   checker, all runs, 6 cycles
+                                                   at most
 =================================  ==============  ============================

@@ -1,4 +1,4 @@
-include = "signoff/ieper_dec.limits.toml"
+include = ["signoff/ieper_dec.limits.toml", "signoff/ieper_dec_power.toml"]
 design = "design.json"
 
 [files]
@@ -40,6 +40,11 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 
 [power]
 workload = "test=workload"
+
+# bump feed points, written by the power grid stage and committed
+[[rebuilt]]
+built = "build/ieper_dec/reports/power_sources.toml"
+committed = "signoff/ieper_dec_power.toml"
 
 # reserved bits
 [[allow]]

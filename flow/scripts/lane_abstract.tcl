@@ -2,7 +2,10 @@
 
 source flow/scripts/kit.tcl
 source flow/config/dec_lane.tcl
-set source build/dec_lane/4_place.odb
+set source build/dec_lane/6_final.odb
+if {[info exists ::env(LANE_VIEW_SOURCE)]} {
+  set source $::env(LANE_VIEW_SOURCE)
+}
 set views build/lane_views
 set_thread_count 4
 file mkdir $views
@@ -42,6 +45,8 @@ set channel [open $sdc w]
 puts $channel "# Written by flow/scripts/lane_abstract.tcl from $sdc_func, drivers and derates left out"
 puts $channel [join $kept "\n"]
 close $channel
+set routed [file exists [file rootname $source].spef]
+set ::clock_tree_built $routed
 read_sdc $sdc
 
 # Build a clock tree in this session if the lane has none yet
@@ -58,7 +63,12 @@ if {[llength [$clock_net getITerms]] > 16} {
   puts "lane abstract: clock tree built in the session, the source has none"
 }
 
-# Time the lane and write its model
-estimate_parasitics -placement
+# Time the lane on its extracted or estimated parasitics and write its model
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef [file rootname $source].spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name dec_lane_$view -cell_name dec_lane $views/dec_lane_$view.lib
 puts "lane abstract: $views/dec_lane_$view.lib from $source"

@@ -61,7 +61,7 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 set center_x [expr {$die_width / 2}]
 set center_y [expr {$die_height / 2}]
 set half_pad [expr {$bump_pad / 2}]
-set lines [list "# Written by flow/scripts/pdn_ieper_dec.tcl: bumps at $bump_pitch um per rail, $bump_pad um pads"]
+set lines [list "# Written by flow/scripts/pdn_ieper_dec.tcl: bumps at $bump_pitch um per rail, $bump_pad um pads" "" "\[power\]"]
 foreach {net shift} {VDD 0.0 VSS 0.5} {
   set straps {M8 {} M9 {}}
   foreach swire [[$block findNet $net] getSWires] {

@@ -1,7 +1,8 @@
-# Placement picture
+# Layout picture
 
 set build build/$::env(LEVEL)
-read_db $build/4_place.odb
+set stage $::env(STAGE)
+read_db $build/$stage.odb
 
 # Size the picture to about 480 pixels across, at 0.25 um a pixel or finer
 # Cells of a wide die vanish at coarser steps.
@@ -13,4 +14,4 @@ set resolution [expr {min($width_um / 480.0, 0.25)}]
 save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  $build/reports/4_place.png
+  $build/reports/$stage.png

@@ -1,0 +1,26 @@
+# Decode lane clock tree and routing settings
+
+# Clock tree
+set hardened_blocks {}
+set clock_ports {clk}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 10
+
+# Global routing
+# Every signal layer keeps a quarter of its tracks free for pin access and
+# the detailed router's detours, as at placement.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# Row fill
+# Each flavour needs fillers of its own implant, so all three are listed.
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${size}_ASAP7_75t_$flavour
+  }
+}
+
+# Clock gate split
+set clock_gate_max_sinks 20
+set clock_gate_cell ICGx4_ASAP7_75t_R

@@ -1,0 +1,33 @@
+# Top-level clock tree and routing settings
+
+# Clock tree
+# The lanes get a clock branch of their own, balanced to their views.
+set hardened_blocks {dec_lane}
+set clock_ports {clk reg_clk}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 5
+
+# Global routing
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Row fill
+# Each flavour needs fillers of its own implant, so all three are listed.
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${size}_ASAP7_75t_$flavour
+  }
+}
+
+# Clock gate split
+set clock_gate_max_sinks 20
+set clock_gate_cell ICGx4_ASAP7_75t_R
+
+# Lane clock branch
+# A BUFx2 adds about 15 ps at the slow corner.
+set lane_delay_cell BUFx2_ASAP7_75t_L
+set lane_delay_step 15.0
+# Lane branch repeaters are BUFx12 at most 60 um apart.
+set lane_repeater_um 60.0
+set root_delay_cell BUFx4_ASAP7_75t_L

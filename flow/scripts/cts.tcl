@@ -1,0 +1,160 @@
+# Clock tree synthesis
+
+source flow/scripts/kit.tcl
+source flow/config/$::env(LEVEL).tcl
+source flow/config/$::env(LEVEL)_route.tcl
+set build build/$::env(LEVEL)
+set reports $build/reports
+set_thread_count 8
+read_db $build/4_place.odb
+source flow/scripts/libraries.tcl
+read_sdc $sdc_func
+
+# Set wire models and layers
+# Clock wires are estimated on M5, the middle of the clock layers, since the
+# platform's clock estimate of 51 ohm/um is far above what the tree will get.
+source $kit_rc
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+
+# Take the macros' clock pins off the tree
+# The tree builder gives macros a tree of their own, which arrives far from the
+# registers' tree. Each memory clock pin is hung on the nearest register leaf
+# after the tree is built, and the lanes get a branch of their own.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+set block_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[[$inst getMaster] getName] in $hardened_blocks} {
+      lappend block_clock_pins [list $iterm [$net getName]]
+    } else {
+      lappend macro_clock_pins [list $iterm [$net getName]]
+    }
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clock_pins] memory and [llength $block_clock_pins] lane clock pins taken off the tree"
+
+# Split wide clock gates
+source flow/scripts/clock_gate_split.tcl
+
+# Build the trees from the clock ports to the gates and free registers
+# The split gates drive their registers directly. Left to itself, the tree
+# builder puts two buffer levels under each gate and places the gates early
+# to balance them, which again costs the enables that delay. Dummy loads are
+# left out, because the tree builder finds no layout for the inverter that it
+# picks for them.
+set root_nets [lmap port $clock_ports {[[$block findBTerm $port] getNet] getName}]
+clock_tree_synthesis \
+  -clk_nets $root_nets \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# Hang each memory clock pin on its nearest leaf
+# A leaf is a tree buffer whose net reaches registers of the same root net.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net_name
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_$net_name [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [$output getNet]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf buffer for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+}
+if {[llength $macro_clock_pins] > 0} {
+  puts "cts: memory clock pins hung on their nearest leaves"
+}
+
+# Legalize the tree buffers
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+
+# Reread the constraints on the built tree
+# Port budgets count from the mean clock arrival at the registers, which the
+# constraint file measures once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source flow/scripts/keep_references.tcl
+estimate_parasitics -placement
+
+# Hang the lanes on the tree
+# Each lane's own tree adds its insertion delay behind the clock pin, so the
+# pin must be clocked that much ahead of the top's registers. Each lane pin
+# gets a repeated branch of its own from the clock port and then delay buffers
+# until its arrival plus the lane's insertion delay meets the mean arrival at
+# the top's registers.
+if {[llength $block_clock_pins] > 0} {
+  source flow/scripts/lane_branch.tcl
+}
+
+# Report the tree before repair
+source flow/scripts/clock_report.tcl
+arrival_summary $reports/5_cts_arrival_before_repair.txt
+utl::redirectFileBegin $reports/5_cts_tree.txt
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+utl::redirectFileEnd
+
+# Repair the enable nets of the split gates, then setup, then hold with margin
+# Hold inside the lane reads a few ps worse in flat timing than alone, so the
+# block keeps a margin of its own.
+repair_design
+foreach command [list \
+    [list repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization] \
+    [list repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization]] {
+  puts "cts: $command"
+  if {[catch {{*}$command} message]} {
+    puts "cts: TRACE $::errorInfo"
+    error $message
+  }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing and area
+estimate_parasitics -placement
+set stage 5_cts
+source flow/scripts/reports.tcl
+arrival_summary $reports/5_cts_arrival.txt
+utl::redirectFileBegin $reports/5_cts_clock.txt
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+utl::redirectFileEnd
+
+# Write the database
+write_db $build/5_cts.odb

@@ -1,0 +1,29 @@
+# Detailed routing
+
+source flow/scripts/kit.tcl
+source flow/config/$::env(LEVEL).tcl
+source flow/config/$::env(LEVEL)_route.tcl
+set build build/$::env(LEVEL)
+set reports $build/reports
+set_thread_count 8
+read_db $build/5_1_grt.odb
+
+# Fill the rows
+# Decap cells go first and plain fillers close the rest, so that every row is
+# filled and the wells stay continuous.
+filler_placement $filler_cells
+check_placement -verbose
+
+# Route in detail
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+detailed_route \
+  -output_drc $reports/5_2_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+write_db $build/5_2_route.odb
+if {$violations > 0} {
+  error "route: $violations routing violations, see $reports/5_2_route_drc.rpt"
+}
+check_antennas

@@ -1,0 +1,63 @@
+# Global routing
+
+source flow/scripts/kit.tcl
+source flow/config/$::env(LEVEL).tcl
+source flow/config/$::env(LEVEL)_route.tcl
+set build build/$::env(LEVEL)
+set reports $build/reports
+set_thread_count 8
+read_db $build/5_cts.odb
+source flow/scripts/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source flow/scripts/keep_references.tcl
+
+# Set wire models and layers
+source $kit_rc
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set_placement_padding -global -left $place_padding -right $place_padding
+
+# Route globally and stop on overflow
+# Congestion is allowed through so that the database and the congestion
+# report are kept for a look, and the overflow then stops the run.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+proc route_globally {name} {
+  global build reports
+  utl::teeStringBegin
+  global_route -congestion_iterations 100 -allow_congestion -verbose -congestion_report_file $reports/${name}_congestion.rpt
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+    error "route: no overflow total in the global route report"
+  }
+  puts "route: $name overflow $overflow"
+  if {$overflow > 0} {
+    write_db $build/${name}_overflow.odb
+    error "route: $name ends with $overflow overflow, see $reports/${name}_congestion.rpt"
+  }
+}
+route_globally 5_1_grt
+
+# Repair on global route parasitics
+# The routes of every net that repair touches are redone incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_repair_congestion.rpt
+estimate_parasitics -global_routing
+set stage 5_1_grt
+source flow/scripts/reports.tcl
+
+# Check antennas on the global routes
+# The kit's technology LEF states no antenna rules and the kit has no diode
+# cell, so there is nothing for repair_antennas to act on. The check runs
+# again on the detailed routes.
+check_antennas
+write_db $build/5_1_grt.odb

@@ -30,7 +30,7 @@ The figures come from commit e02c8b6 (lane RTL of af05ca7); the bench figures fr
 | Lane outline | aspect 1.5, 48% starting utilization | 118.80 x 178.20 um die, aspect 1.5000, 48% within 0.5 point | run 04, CI |
 | Lane pins | all on the south edge, M5 | held by `flow/check_floorplan.tcl` | CI |
 | Top floorplan | lanes in a row along the north, channels at most 12 um | 515.2 x 280.8 um die, channels 9.98 to 10.03 um, lanes 2 and 3 mirrored on the M5 tracks | run 05 |
-| Flush grant to output register | at most 6 cycles | 5 cycles, RTL assertion in every bench run | bench |
+| Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | bench |
 | Next window start | resolved in one cycle | by construction of the window loop; no separate check yet | none |
 | Uncertainty, OCV, hold at FF, both modes | 28/8 ps, 5% derates | in the constraints; only SS setup was judged | none |
 | Port budgets, register clock, scan shift | per the specification | in the constraints; not yet judged after a clock tree | none |
