@@ -34,6 +34,7 @@ LANE_VIEWS := build/lane_views/dec_lane.lef build/lane_views/dec_lane_SS.lib bui
 FLOORPLAN_INPUTS += build/lane_views/dec_lane.lef
 PDN_INPUTS += build/lane_views/dec_lane.lef
 GLOBAL_INPUTS += build/lane_views/dec_lane.lef
+PLACE_INPUTS += build/lane_views/dec_lane.lef
 CTS_INPUTS += $(LANE_VIEWS)
 GRT_INPUTS += $(LANE_VIEWS)
 DRT_INPUTS += $(LANE_VIEWS)
@@ -175,3 +176,7 @@ four-state:
 
 target-checks:
 	flow/checks/target_checks.sh
+
+scan-shift:
+	python3 flow/checks/scan_shift.py build/dec_lane/6_final.v --out build/scan_check/dec_lane
+	python3 flow/checks/scan_shift.py build/ieper_dec/6_final.v --lane build/dec_lane/6_final.v --out build/scan_check/ieper_dec

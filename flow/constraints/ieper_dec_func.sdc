@@ -57,11 +57,12 @@ set_output_delay {*}$reg_outside -min 0 $register_outputs
 # Scan ports
 # No flop selects its scan input while scan_en is 0, which leaves scan_in
 # without effect here. scan_out leaves a functional flop and is budgeted only
-# in shift. It is bounded to one core period as the resets are, and its hold
-# check is dropped, because nothing outside samples it in this mode.
+# in shift. Its path from the flop is bounded to one core period without the
+# clock latency, which the lane branch makes most of a period at the top, and
+# its hold check is dropped, because nothing outside samples it in this mode.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_max_delay 943 -to $scan_outputs
+set_max_delay 943 -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
 
 # Resets

@@ -135,7 +135,9 @@ utl::redirectFileEnd
 repair_design
 foreach command [list \
     [list repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization] \
-    [list repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization]] {
+    [list keep_references 0] \
+    [list repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization] \
+    [list keep_references 1]] {
   puts "cts: $command"
   if {[catch {{*}$command} message]} {
     puts "cts: TRACE $::errorInfo"

@@ -48,7 +48,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
+keep_references 0
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+keep_references 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_repair_congestion.rpt
 estimate_parasitics -global_routing

@@ -2,11 +2,20 @@
 
 # Keep the registers that the port budgets count from
 # Each budget holds one register's clock pin as its reference, and OpenSTA
-# fails later, with unrelated Tcl errors, if repair swaps that register. The
-# registers are kept as they are.
-if {[array exists ::clock_arrival::chosen]} {
+# fails later, with unrelated Tcl errors, if setup repair swaps that register.
+# The registers are kept through setup repair and released for hold repair,
+# which only adds buffers and must reach their data pins.
+proc keep_references {keep} {
+  if {![array exists ::clock_arrival::chosen]} {
+    return
+  }
   foreach key [array names ::clock_arrival::chosen] {
-    set_dont_touch [get_cells -of_objects $::clock_arrival::chosen($key)]
-    puts "keep references: [lindex [split $key ,] 1]"
+    set cells [get_cells -of_objects $::clock_arrival::chosen($key)]
+    if {$keep} {
+      set_dont_touch $cells
+    } else {
+      unset_dont_touch $cells
+    }
   }
 }
+keep_references 1

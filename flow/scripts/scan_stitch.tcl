@@ -50,24 +50,37 @@ dict for {clock flops} $domains {
 }
 
 # Split each domain over its chains and connect them
-# A chain never ends on the first stage of a synchronizer, so such a tail is
-# moved one place up the chain.
+# A fourth field gives the flops that a chain holds ahead of its head, and the
+# split evens out the whole chains. A chain never ends on the first stage of a
+# synchronizer, so such a tail is moved one place up the chain.
 set chain_counts {}
+set chain_ahead {}
 foreach chain $scan_chains {
-  dict incr chain_counts [lindex $chain 2]
+  lassign $chain head tail clock ahead
+  dict incr chain_counts $clock
+  dict incr chain_ahead $clock [expr {$ahead eq "" ? 0 : $ahead}]
 }
 set chain_index {}
+set chain_start {}
 foreach chain $scan_chains {
-  lassign $chain head tail clock
+  lassign $chain head tail clock ahead
+  if {$ahead eq ""} {
+    set ahead 0
+  }
   if {![dict exists $ordered $clock]} {
     error "scan stitch: no scan flops on clock $clock"
   }
   set flops [dict get $ordered $clock]
   set count [dict get $chain_counts $clock]
+  set whole [expr {[llength $flops] + [dict get $chain_ahead $clock]}]
   dict incr chain_index $clock
   set index [dict get $chain_index $clock]
-  set first [expr {(($index - 1) * [llength $flops]) / $count}]
-  set last [expr {($index * [llength $flops]) / $count - 1}]
+  set first [expr {[dict exists $chain_start $clock] ? [dict get $chain_start $clock] : 0}]
+  set last [expr {$first + ($index * $whole) / $count - (($index - 1) * $whole) / $count - $ahead - 1}]
+  if {$last < $first} {
+    error "scan stitch: $head has more flops ahead than its share"
+  }
+  dict set chain_start $clock [expr {$last + 1}]
   set members [lrange $flops $first $last]
   if {[string match *first_stage* [[lindex $members end] getName]]} {
     set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
