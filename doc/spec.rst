@@ -796,10 +796,39 @@ Run                    Content
 
 The merger's assertion checks the flush bound in all runs, and the bench
 asserts the reset, handshake and stability rules of the Ieper-DEC interface
-document at the ports. The project's scripts add a scan shift simulation through
-each chain, a short four-state simulation in which no control output is unknown
-after reset, flat timing across both levels, and the targets that sign-off does
-not measure. The state of each run is kept in the Ieper-DEC design review.
+document at the ports. The state of each run is kept in the Ieper-DEC design
+review.
+
+The project's own checks cover what sign-off does not measure. ``make
+own-checks`` runs them all, and each exits nonzero on a miss or when it cannot
+run.
+
+=========================  ====================================================
+Check                      What fails it
+=========================  ====================================================
+``scan_shift.py``          A chain that is broken, mixes clocks, ends on a
+                           synchronizer's first stage, differs from another
+                           chain of its clock by more than one flop (lanes
+                           included), or shifts any bit wrong in a Verilator
+                           simulation of the final netlist
+``four_state.sh``          Any control output that is unknown or floating
+                           after reset, in Icarus from unknown flops, on the
+                           RTL and on the synthesized netlists
+``target_checks.sh``       A chunk that is not in the output register 6 cycles
+                           after its grant while ``m_axis_tready`` is high, or
+                           a field window whose next start is not taken in the
+                           next cycle, over the 11 bench runs
+``flat_timing.tcl``        Negative setup or hold slack in any mode and corner
+                           of both levels timed flat, each lane with its own
+                           SPEF, reported per lane port group and instance
+``slvt_share.tcl``         More than 28% SLVT cells in a level or in total
+``check_floorplan.tcl``    Utilization, outline, pin sides, channels, macro
+                           orientation and keep-outs, routing layers, straps
+                           and chains off the floorplan targets
+=========================  ====================================================
+
+The window check covers field windows. String, packed and skip windows are
+held by their documented stalls and are not checked by it.
 
 Figures and where they are measured
 ===================================

@@ -62,14 +62,17 @@ The figures come from commit e02c8b6 (lane RTL of af05ca7); the bench figures fr
 ## Using the repository
 
 You need the installed tools of the chip machines: `signoff` (the project's
-sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 and make, and
-the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
+sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout, Verilator,
+Icarus Verilog, Python 3 and make, and the ASAP7 kit under
+`$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): lock, design, bench and mutants at both levels, the lane through global placement held to its floorplan, and the early constraint checks |
-| `make place LEVEL=dec_lane` | Lane synthesis, floorplan, power grid and placement under `build/dec_lane` |
-| `make top` | The lane, its abstract views, and the top through placement under `build/ieper_dec` |
+| `make ci` | The test command (run by `.ci/run`): lock, design, bench, mutants and coverage at both levels, the lane through global placement held to its floorplan, and the early constraint checks |
+| `make gds LEVEL=dec_lane` | Lane synthesis, floorplan, power grid, placement, clock tree, routing, final database and GDS under `build/dec_lane` |
+| `make top` | The routed lane, its views (LEF and one Liberty per corner, each in a session of its own), and the top to GDS under `build/ieper_dec` |
+| `make signoff` | `make top`, then `signoff run` on the lane and the top, then `make own-checks` |
+| `make own-checks` | Scan shift, four-state, flush bound and window start, flat timing, SLVT share and floorplan checks |
 | `python3 model/gen_cases.py` | Regenerates the bench vectors in `tests/cases` from the reference model |
 | `signoff run signoff/ieper_dec.toml` | The sign-off of the top (`signoff/dec_lane.toml` for the lane) |
 
