@@ -21,7 +21,7 @@ PLACE_INPUTS := $(GLOBAL_INPUTS) flow/scripts/reports.tcl
 ROUTE_CONFIG := $(CONFIG) flow/config/$(LEVEL)_route.tcl $(KIT) $(SDC_FILES) flow/scripts/reports.tcl flow/scripts/keep_references.tcl
 CTS_INPUTS := $(BUILD)/4_place.odb $(ROUTE_CONFIG) flow/scripts/cts.tcl flow/scripts/clock_gate_split.tcl flow/scripts/clock_report.tcl flow/scripts/lane_branch.tcl
 GRT_INPUTS := $(BUILD)/5_cts.odb $(ROUTE_CONFIG) flow/scripts/global_route.tcl
-DRT_INPUTS := $(BUILD)/5_1_grt.odb $(ROUTE_CONFIG) flow/scripts/detail_route.tcl
+DRT_INPUTS := $(BUILD)/5_1_grt.odb $(ROUTE_CONFIG) flow/scripts/detail_route.tcl flow/scripts/refresh_blocks.tcl
 FINAL_INPUTS := $(BUILD)/5_2_route.odb $(ROUTE_CONFIG) flow/scripts/final.tcl
 GDS_INPUTS := $(BUILD)/6_final.odb flow/scripts/gds.sh
 

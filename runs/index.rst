@@ -3,9 +3,10 @@ Runs
 ====
 
 Each row is one run of the flow that decided something, with its record
-beside this file. Figures are at SS with ideal clocks, from each stage's own
-report under ``build/LEVEL/reports``. Overflow and DRC counts need a global and
-a detailed route, which no run has reached yet.
+beside this file. Figures are at SS, from each stage's own report under
+``build/LEVEL/reports``: with ideal clocks up to placement, propagated clocks
+from the clock tree on, and extracted parasitics after routing. Hold is at FF
+from the clock tree on. DRC counts the router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +88,36 @@ a detailed route, which no run has reached yet.
      - not routed
      - 45,413 placed, 72.2%
      - `05 <05_top_trial_netlist.rst>`__
+   * - 06
+     - lane
+     - af05ca7 netlist
+     - routed, GDS, views
+     - -31.2
+     - -1.566
+     - -3.6
+     - 0
+     - 0
+     - 72,974 placed, 55.5%
+     - `06 <06_lane_route.rst>`__
+   * - 07
+     - top
+     - 67d3c7d
+     - clock tree, global route; detailed route running
+     - -40.8 (clock tree), -297.9 (global route)
+     - -1.946, -76.3
+     - -2.9, -140.7
+     - 0
+     - not routed
+     - 53,962 placed, 72.7%
+     - `07 <07_top_route.rst>`__
+   * - 08
+     - lane
+     - af05ca7 netlist, RTL 67d3c7d
+     - ``signoff run``
+     - -31.2
+     - -1.566
+     - -3.6
+     - 0
+     - 0 (drc 0)
+     - 57,573 logic, 72,976 placed
+     - `08 <08_lane_signoff.rst>`__

@@ -24,3 +24,6 @@ foreach flavour {L R SL} {
 # Clock gate split
 set clock_gate_max_sinks 20
 set clock_gate_cell ICGx4_ASAP7_75t_R
+
+# Repair after global routing
+set repair_after_global_route 1

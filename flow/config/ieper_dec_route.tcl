@@ -31,3 +31,9 @@ set lane_delay_step 15.0
 # Lane branch repeaters are BUFx12 at most 60 um apart.
 set lane_repeater_um 60.0
 set root_delay_cell BUFx4_ASAP7_75t_L
+
+# Repair after global routing
+# At the top, the incremental global route under repair stops with GRT-0228
+# (an edge usage of 65535 against a limit of 3300), so the top is routed on
+# the clock tree stage's repair alone.
+set repair_after_global_route 0

@@ -132,7 +132,11 @@ utl::redirectFileEnd
 # Repair the enable nets of the split gates, then setup, then hold with margin
 # Hold inside the lane reads a few ps worse in flat timing than alone, so the
 # block keeps a margin of its own.
+# Release scan_en while repairing, as at placement, so that the test enables
+# of the split gates get their buffers too.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 foreach command [list \
     [list repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization] \
     [list keep_references 0] \

@@ -7,6 +7,9 @@ set build build/$::env(LEVEL)
 set reports $build/reports
 set_thread_count 8
 read_db $build/5_1_grt.odb
+if {[llength $hardened_blocks] > 0} {
+  source flow/scripts/refresh_blocks.tcl
+}
 
 # Fill the rows
 # Decap cells go first and plain fillers close the rest, so that every row is

@@ -45,15 +45,19 @@ route_globally 5_1_grt
 # Repair on global route parasitics
 # The routes of every net that repair touches are redone incrementally.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
-keep_references 0
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-keep_references 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_repair_congestion.rpt
-estimate_parasitics -global_routing
+if {$repair_after_global_route} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
+  keep_references 0
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+  keep_references 1
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_grt_repair_congestion.rpt
+  estimate_parasitics -global_routing
+} else {
+  puts "route: no repair on the global routes at this level"
+}
 set stage 5_1_grt
 source flow/scripts/reports.tcl
 

@@ -1,0 +1,75 @@
+Top clock tree and routing
+==========================
+
+The top was synthesized again from the RTL of 67d3c7d (the merger's grant
+pipeline declared packed) and placed on the lane's views from run 04's placed
+lane, since the routed lane came later. Floorplan, grid and placement follow
+the lane's LEF alone. The clock tree and routing stages ran at 8 threads.
+
+Clock tree
+----------
+
+The first tree, with the lanes' clock pins left on the tree, put the lanes and
+the clock gates on the tree builder's macro tree. The top's registers were
+clocked between 111 ps (the ``reg_clk`` domain) and 779 ps, and the lane pins
+far from the latency that their views ask for:
+
+.. code-block:: text
+
+   hold at u_lane1/ing_data[127], before repair:  -374.5 ps
+   setup after repair: -196.4 ps at u_schema_ctrl.access_wdata[14]/SI
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The lane pins are now taken off the tree (R20). The slow view gives the lane's
+insertion delay as its clock tree path, 253.5 to 405.3 ps (mean 329.4 ps).
+Each pin gets a branch of its own from the clock port with a ``BUFx12``
+repeater every 60 um. A repeated wire takes about 0.8 ps a micron here, so
+the farthest lane's pin is reached at 416 ps, and the top's tree is delayed at
+its root by the difference:
+
+.. code-block:: text
+
+   lane branch: u_lane0/clk 149 um from the port, 3 repeaters
+   lane branch: u_lane3/clk 535 um from the port, 9 repeaters
+   lane branch: clk tree delayed 254.5 ps by 10 buffers, 261.8 ps needed
+   lane branch: u_lane0/clk at 458.4 ps after 15 delay buffers  (target 449.8)
+   lane branch: u_lane1/clk at 452.0 ps after 10 delay buffers
+   lane branch: u_lane2/clk at 445.6 ps after 5 delay buffers
+   lane branch: u_lane3/clk at 457.3 ps after 1 delay buffers
+
+The top's registers are then clocked at a mean of about 780 ps at SS, most of
+a period. The root delay costs the derates on the clock paths that the lanes
+and the top do not share, about 5% of each side's latency.
+
+Hold repair first stopped with ``RSZ-3009 insert_buffer failed`` on a register
+kept from repair as a port budget reference, so the references are now kept
+only through setup repair. After repair, with placement parasitics:
+
+.. code-block:: text
+
+   cells 53962, flops 9979, slvt_pct 3.6
+   wns_ps -40.8   tns_ps -1946.0   worst_hold_ps -2.9
+   worst setup: u_record_ingress.u_splitter.far_reach_measured[21]/D
+
+Routing
+-------
+
+Global routing needed extra iterations to clear its overflow and then ended
+with none, at 21.5% of the tracks (M7 at 4.6%). Repair on the global routes
+then ran for about half an hour and stopped in the incremental global route:
+
+.. code-block:: text
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (648, 118) usage=65535 limit=3300
+
+The top is therefore routed on the clock tree stage's repair alone
+(``repair_after_global_route`` is 0 for the top). Setup at the global routes
+read -280.9 ps before that repair, mostly on the output FIFO's
+``m_axis_tdata`` registers, against -40.8 ps with placement parasitics, and
+is not repaired in this run.
+
+The routed lane's LEF reaches 19 nm further at the lane's west edge and 11 nm
+at its east edge than the placed lane's, because fill now closes every row.
+Detailed routing first takes the hardened blocks' obstructions from the
+current LEF, after checking that size and pins are unchanged
+(``refresh_blocks.tcl``).

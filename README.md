@@ -8,54 +8,74 @@ value to 64 bits, and sends full chunks of eight values out on a 512-bit
 AXI4-Stream. It is built in ASAP7 at 1.06 GHz (943 ps). One hardened lane
 (`dec_lane`) fills all four seats of the top (`ieper_dec`).
 
-<img src="runs/img/ieper_dec_place.png" width="480" alt="Placed top with four lanes along the north edge">
+<img src="runs/img/dec_lane_route.png" width="320" alt="Routed decode lane, register files along both long edges">
 
-**Status: not signed off.** Both levels are placed at full size. No clock tree,
-routing, GDS or full sign-off run exists yet, and the figures below come from
-placement with ideal clocks unless the table says otherwise.
+**Status: not signed off.** The lane is routed, streamed to GDS and through a
+whole `signoff run`, which fails on setup (-31.2 ps), hold (-3.6 ps), slew and
+clock slew and has no recorded figures yet (run 08). The top has its clock
+tree and global route on the placed lane's views and is in detailed routing;
+its GDS, its sign-off run and flat timing across the levels do not exist yet.
+The RTL is not frozen.
 
 ## Targets and results
 
 Figures name the run that made them; the run records are in [runs/](runs/index.rst).
-The figures come from commit e02c8b6 (lane RTL of af05ca7); the bench figures from the same RTL.
+The lane layout comes from the netlist of RTL af05ca7, whose lane files differ
+from the current RTL (67d3c7d) only in form, which sign-off's RTL proof and
+equivalence checks confirm. The bench figures are from 67d3c7d.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, lane, setup at SS after placement | 943 ps, WNS no worse than -47 ps | WNS -2.8 ps, TNS -9.6 ps | run 04 |
-| Core clock, top, setup at SS after placement | 943 ps, WNS no worse than -47 ps | WNS +0.4 ps, TNS 0 | run 05 |
-| Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload` (RTL) |
-| Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,549 synthesized, 65,843 placed, at `FIELD_SLOTS` = 3 | run 04 |
-| Top size besides the lanes | planned 15,000 cells | 40,345 synthesized, 45,413 placed | run 05 |
-| SLVT share | at most 28% of cells | lane 4.1%, top 3.1% placed (9.8% and 8.6% synthesized) | runs 04, 05 |
-| Lane outline | aspect 1.5, 48% starting utilization | 118.80 x 178.20 um die, aspect 1.5000, 48% within 0.5 point | run 04, CI |
-| Lane pins | all on the south edge, M5 | held by `flow/check_floorplan.tcl` | CI |
-| Top floorplan | lanes in a row along the north, channels at most 12 um | 515.2 x 280.8 um die, channels 9.98 to 10.03 um, lanes 2 and 3 mirrored on the M5 tracks | run 05 |
-| Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | bench |
-| Next window start | resolved in one cycle | by construction of the window loop; no separate check yet | none |
-| Uncertainty, OCV, hold at FF, both modes | 28/8 ps, 5% derates | in the constraints; only SS setup was judged | none |
-| Port budgets, register clock, scan shift | per the specification | in the constraints; not yet judged after a clock tree | none |
-| Static IR drop | 1.0% lane, 2.0% top | not run | none |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels in CI, coverage (99.0% lines, 98.7% branches) in a run of its own; the rest not run | CI |
+| Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS -31.2 ps, TNS -1.566 ns (135 endpoints); shift +3.18 ns | run 08 |
+| Hold, lane, every corner | no negative slack | -3.6 ps at FF (3 register file write pins), +5.6 ps at SS | run 08 |
+| Core clock, top | 943 ps at SS | -40.8 ps after the clock tree (placement parasitics), -297.9 ps on the global routes, not repaired there | run 07 |
+| Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload` (RTL), run 08 (gate-level simulation passes) |
+| Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,549 synthesized, 57,573 logic cells in sign-off's count, 72,976 placed after clock tree and repair, at `FIELD_SLOTS` = 3 | run 08 |
+| Top size besides the lanes | planned 15,000 cells | 40,249 synthesized, 53,962 placed after the clock tree | run 07 |
+| SLVT share | at most 28% of cells | lane 5.7% routed; top 3.6% after the clock tree | runs 06, 07 |
+| Lane outline | aspect 1.5, 48% starting utilization | 118.80 x 178.20 um die, aspect 1.5000, 48.18% at the floorplan | run 06, CI |
+| Lane pins and layers | all on the south edge, M1 to M6 | held by `flow/check_floorplan.tcl` on the routed lane (no signal wire above M6) | run 08 |
+| Top floorplan | lanes in a row along the north, channels at most 12 um | 515.2 x 280.8 um die, channels 9.98 to 10.03 um | run 07 |
+| Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | `flow/checks/target_checks.sh` |
+| Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh` |
+| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,538 to 2,539 flops shift clean on the routed netlist; top: not yet run on the routed netlist, and its placed chains differ by 4 flops | run 08, `flow/checks/scan_shift.py` |
+| No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL and synthesized netlists | `flow/checks/four_state.sh` |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.74% (5.2 mV); top not run | run 08 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: FAIL on slack, clocks, electrical, record (24 checks pass, DRC and LVS among them); top: not run | run 08 |
 
 ## What is open
 
+Every item that signoff fails stands in `signoff/pending` with its figure.
+
+- The top is in detailed routing. Its GDS, its whole sign-off run, the scan
+  shift check on its routed netlist, flat timing across the four lanes, the
+  top's IR drop and the SLVT share in total follow from it.
+- Timing: the lane misses setup by 31 ps on the boundary finder's row-gate
+  enable, which asks for an RTL change, and hold by 4 ps at FF. The top was
+  not repaired on its global routes, because the incremental global route
+  under repair stopped with GRT-0228, and misses setup by about 300 ps there.
+  No ECO stage was run on either routed database.
+- The top's clock tree is delayed at its root by about 255 ps so that the
+  farthest lane, 535 um of repeated wire from the west clock port, can meet
+  it (R20). The top's registers are then clocked most of a period late, which
+  costs derate on the clock paths that a lane and the top do not share.
+- The top's placed scan chains differ by 4 flops; the stitcher now balances
+  whole chains, and the top needs a new placement for it.
+- The RTL is not frozen: the lane's row-gate enable, the registered
+  `m_axis_tready` of the plan (R22) and the per-lane copies of the schema and
+  reset registers, which synthesis merges into one set for all four lanes,
+  are open.
+- `make signoff` has not run from a clean checkout. The stages of this
+  session took about 2.5 h for the lane (detailed routing 1 h 45 min at 8
+  threads) and the top's detailed routing is longer.
 - The lane synthesizes to about 2.4 times its planned cell count, and the top
-  besides the lanes to about 2.7 times its plan. The decode front end's
-  speculative per-byte decoders and row tables take most of the lane. The
-  planned sizes in the specification are corrected to these measurements.
-- Clock trees, routing, GDS, the lane's timing views from a routed lane, flat
-  timing, power and IR drop, scan chain simulation, and every sign-off check
-  beyond function are still to come.
+  besides the lanes to about 2.7 times its plan (R18).
 - Mutant survivors within the bars: in the lane's check, 10 (`flush_buffers.sv`)
   and 28 (`boundary_finder.sv`) change values that no output reads; in the
-  top's check, 106 (`chunk_scheduler.sv`, `!heap_ready`) changes a state that
-  no run reaches, and 103 (`record_framer.sv`) adds one idle framer step at
-  a segment's first unit, which moves some output beats by one cycle and
+  top's check, 105 (`chunk_scheduler.sv`, `!heap_ready`) changes a state that
+  no run reaches, and 102 (`record_framer.sv`) adds one idle framer step at a
+  segment's first unit, which moves some output beats by one cycle and
   changes no content, order or count that the specification fixes.
-- Setup at placement closes only through repair at the placement stage, and
-  the clock tree has no margin left (R17 in `doc/design_review.rst`). The
-  top's figures time each lane by its Liberty view, so paths inside the lanes
-  are not in them.
 - Unknown length-delimited fields hold the lane's window for about three
   cycles each.
 
