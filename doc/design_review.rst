@@ -198,9 +198,9 @@ in CI.
        window loop that only selects prepared next states gained nothing
        beyond placement noise and was not kept. The clock tree leaves no
        margin yet.
-     - Runs 03 and 04
-     - Passed at placement (run 04, -2.8 ps worst over the lane). Open for
-       the clock tree stage.
+     - Runs 03, 04 and 06
+     - Open. Passed at placement (run 04, -2.8 ps), and the window control
+       misses by 11.6 ps after routing and extraction (run 06).
    * - R18
      - Found at synthesis (run 01 onwards): the lane maps to 63,549 cells at
        three slots against 27,000 planned, and the top besides the lanes to
@@ -223,7 +223,9 @@ in CI.
        registers, so each gate takes the clock about its own delay ahead of
        its registers.
      - Run 06, ``flow/scripts/clock_gate_split.tcl``
-     - Passed at the lane's clock tree (run 06)
+     - Open. The split works at the clock tree (run 06), but after routing
+       the row gate's enable itself, about 13 levels from ``decoded_start``,
+       misses by 31.2 ps (run 08) and needs an RTL change.
    * - R20
      - Found at the top's first clock tree (run 07): with the lanes on the
        tree builder's macro tree, the lane pins were clocked late against the
