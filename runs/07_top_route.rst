@@ -73,3 +73,22 @@ at its east edge than the placed lane's, because fill now closes every row.
 Detailed routing first takes the hardened blocks' obstructions from the
 current LEF, after checking that size and pins are unchanged
 (``refresh_blocks.tcl``).
+
+The worst path on the global routes shows the next cause. It launches from
+the lane 0 flush input register at 1,051 ps of clock latency, with a clock
+slew of 257 ps, and is captured at 762 ps:
+
+.. code-block:: text
+
+   1051.0  clock network delay (propagated)
+   256.9 (slew)  u_flush_merger.g_lane[0].u_input_register.data_out[202]/CLK
+    762.4  clock network delay (propagated), m_axis_tdata[458]/CLK
+   -297.9  slack (VIOLATED)
+
+The split gates were grouped by count alone, and 19 of the top's 456 gates
+drive registers spread over more than 60 um (up to 192 um for
+``g_lane[0].u_input_register.u_data_gate.u_icg_clone3``), since the flush
+input registers lie along the strip. The split now also ends a group at 40 um
+of half perimeter. On the top's placement it gives 520 clones with the widest
+group at 39.4 um, against 433 clones before. No clock tree has been built
+with it yet.

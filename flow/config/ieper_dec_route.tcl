@@ -22,6 +22,7 @@ foreach flavour {L R SL} {
 
 # Clock gate split
 set clock_gate_max_sinks 20
+set clock_gate_max_spread_um 40
 set clock_gate_cell ICGx4_ASAP7_75t_R
 
 # Lane clock branch

@@ -2,22 +2,27 @@
 
 set block [ord::get_db_block]
 
-# Split a list of pins by location into groups of at most max_sinks
-# Each split is at the median of the longer side, so groups stay compact.
-proc split_by_location {pins max_sinks} {
-  if {[llength $pins] <= $max_sinks} {
+# Split a list of pins by location into compact groups
+# A group ends at max_sinks pins and at max_spread_um of half perimeter, and
+# each split is at the median of the longer side.
+proc split_by_location {pins max_sinks max_spread_um} {
+  if {[llength $pins] <= 1} {
     return [list $pins]
   }
   set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
   set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $pins] <= $max_sinks && ($width + $height) <= $max_spread_um * $dbu} {
+    return [list $pins]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set keyed [lmap pin $pins {list [lindex [$pin getAvgXY] $index] $pin}]
   set sorted [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 $half-1] $max_sinks] \
-                 [split_by_location [lrange $sorted $half end] $max_sinks]]
+  return [concat [split_by_location [lrange $sorted 0 $half-1] $max_sinks $max_spread_um] \
+                 [split_by_location [lrange $sorted $half end] $max_sinks $max_spread_um]]
 }
 
 # Place a gate at the center of its group
@@ -48,7 +53,7 @@ foreach inst [$block getInsts] {
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [lsearch -all -inline -not -exact [$gated getITerms] [$gate findITerm GCLK]]
-  set groups [split_by_location $sinks $clock_gate_max_sinks]
+  set groups [split_by_location $sinks $clock_gate_max_sinks $clock_gate_max_spread_um]
   set master [[ord::get_db] findMaster $clock_gate_cell]
   $gate swapMaster $master
   place_at_center $gate [lindex $groups 0]
@@ -70,4 +75,4 @@ foreach gate $gates {
     incr cloned
   }
 }
-puts "clock gate split: [llength $gates] gates, $cloned clones of at most $clock_gate_max_sinks registers each"
+puts "clock gate split: [llength $gates] gates, $cloned clones of at most $clock_gate_max_sinks registers within $clock_gate_max_spread_um um each"
