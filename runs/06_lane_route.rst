@@ -133,3 +133,22 @@ No ECO was run on the routed lane, so the setup misses above and the hold
 miss stand. The row-gate enable asks for an RTL change (an earlier register on
 the enable, or fewer levels), and the RTL is not frozen for that reason. The
 lane's sign-off run is recorded in run 08.
+
+Trial of the next clock tree
+----------------------------
+
+With ``scan_en`` released for the clock tree stage's repair and the split
+bounded at 40 um, the lane's clock tree and global route were built again
+from the same placement (not routed in detail). The split made 532 clones,
+and the clock tree stage left no slew violation where run 06 had the row
+gate's clones at 443 ps:
+
+.. code-block:: text
+
+   clock tree:    wns_ps -2.3   tns_ps -4.3    worst_hold_ps 8.2   (run 06: -0.5, -0.7, 7.4)
+   global route:  wns_ps -24.2  tns_ps -697.0  worst_hold_ps 2.9   (run 06: -10.1, -266.1, 2.8)
+   max slew at global route: u_boundary_finder.u_stage_gate.u_icg_clone15/SE 582.65 ps (320 allowed)
+
+The repair on the global routes still held ``scan_en`` by case analysis, so
+the test enables slewed again there. That stage now releases it too, and no
+run has used it yet.

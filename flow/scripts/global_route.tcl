@@ -43,11 +43,14 @@ proc route_globally {name} {
 route_globally 5_1_grt
 
 # Repair on global route parasitics
-# The routes of every net that repair touches are redone incrementally.
+# The routes of every net that repair touches are redone incrementally, and
+# scan_en is released for repair_design as at placement and clock tree.
 estimate_parasitics -global_routing
 if {$repair_after_global_route} {
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
   keep_references 0
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
