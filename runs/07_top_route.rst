@@ -92,3 +92,60 @@ input registers lie along the strip. The split now also ends a group at 40 um
 of half perimeter. On the top's placement it gives 520 clones with the widest
 group at 39.4 um, against 433 clones before. No clock tree has been built
 with it yet.
+
+Detailed routing and the final database
+---------------------------------------
+
+Detailed routing took 2 h 28 min at 8 threads (19 GB peak), beside the lane's
+sign-off runs for part of it, and ended clean:
+
+.. code-block:: text
+
+   violations after each pass: 20927, 3306, 2477, 163, 8, 2, 2, 0
+   route: 0 violations after detailed routing
+   Total wire length = 957804 um (M2 188689, M3 213790, M4 224545, M5 138943, M6 164612, M7 27224)
+   Total number of vias = 665216
+   ANT-0002 Found 0 net violations.
+
+Timed on the final database with its own extraction (``final.tcl``) and the
+routed lane's views, the top misses badly:
+
+.. code-block:: text
+
+   wns_ps -264.9   tns_ps -91858.8   worst_hold_ps -297.9
+   unit                         endpoints   worst_ps     tns_ps
+   u_record_ingress.g_lane[3]         562     -264.9   -47226.6
+   u_flush_merger.u_output_fifo       368     -250.5   -18442.6
+   u_record_ingress.u_splitter        500     -141.8   -18082.7
+
+   hold: u_lane2/fl_data[218] to g_lane[2].u_input_register.data_out[218]/D
+         lane pin clocked at 268.5 ps, capture register at 1045.7 ps, -297.9 ps
+
+Two causes show. The capture registers of the flush inputs sit under the
+split gates whose groups spread up to 192 um, which the spread bound now
+prevents. The lane pins arrive at about 270 ps on the extracted branch,
+against 450 ps in the estimate that the branch was balanced to, so the branch
+must be balanced after routing, on extracted parasitics, or from an estimate
+that matches the layer it is routed on. The routed lane's slow view also gives
+a smaller insertion delay (178 to 340 ps, mean 259 ps) than the placed lane's
+(mean 329 ps) that the tree was built for.
+
+The GDS was streamed with the routed lane's GDS in each seat (``gds.sh``).
+The top's sign-off run was started at the end of the session and has no
+result. The project's own checks on the routed top:
+
+.. code-block:: text
+
+   slvt share: top without lanes 3.60%, total with 4 lanes 5.35%: PASS
+   check_floorplan (routed top): PASS, top chain segments 2360 x 4 on clk, 77 on reg_clk
+   scan shift: %Error: 6_final.v:182315:20: Unsupported in C: Instance has the
+               same name as variable: 'lane_delay_u_lane218920'   (exit 2)
+   flat timing, func, SS: FAIL, 123 nets with loads lack parasitics, such as
+               lane_clock_0_u_lane0/Y
+
+Both failures come from the lane branch, which named each repeater and delay
+buffer and its output net alike, so the netlist holds instances and nets of
+the same name and the SPEF's pins on them are not found. The branch now names
+its nets apart, for the next run. The scan trace itself found the chains
+intact (12,512 to 12,516 flops through the four lanes, 77 on ``reg_clk``),
+but it did not simulate, and flat timing has no valid figure yet.

@@ -106,12 +106,12 @@ record check holds later runs to them.
    * - 07
      - top
      - 67d3c7d
-     - clock tree, global route; detailed route running
-     - -40.8 (clock tree), -297.9 (global route)
-     - -1.946, -76.3
-     - -2.9, -140.7
+     - routed, GDS
+     - -264.9 (extracted); -40.8 at the clock tree
+     - -91.859
+     - -297.9
      - 0
-     - not routed
+     - 0
      - 53,962 placed, 72.7%
      - `07 <07_top_route.rst>`__
    * - 08

@@ -111,7 +111,7 @@ foreach entry $block_clock_pins {
     }
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] lane_clock_${step}_$lane]
     [$repeater findITerm A] connect $net
-    set net [odb::dbNet_create $block lane_clock_${step}_$lane]
+    set net [odb::dbNet_create $block lane_clock_net_${step}_$lane]
     $net setSigType CLOCK
     [$repeater findITerm Y] connect $net
     $repeater setLocation [expr {round($at_x * $dbu)}] [expr {round($at_y * $dbu)}]
@@ -154,7 +154,7 @@ foreach port_name [lsort -unique [lmap entry $block_clock_pins {lindex $entry 1}
       }
     }
     insert_buffer -buffer_cell $::root_delay_cell -net @PORT@ -load_pins $load_pins -location {@LOCATION@} \
-      -buffer_name root_delay_@PORT@ -net_name root_delay_@PORT@
+      -buffer_name root_delay_@PORT@ -net_name root_delay_net_@PORT@
   }]]]
   puts [format "lane branch: %s tree delayed %.1f ps by %d buffers, %.1f ps needed" $port_name \
     [expr {[get_property [sta::find_pin $probe_name] arrival_max_rise] - $start}] $added $needed]
@@ -179,7 +179,7 @@ foreach entry $block_clock_pins {
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set added [delay_until $pin_name [expr {$target - $arrival}] [list {index} [string map [list @PIN@ $pin_name @LANE@ $lane @LOCATION@ $location] {
     insert_buffer -buffer_cell $::lane_delay_cell -load_pins [get_pins @PIN@] -location {@LOCATION@} \
-      -buffer_name lane_delay_@LANE@ -net_name lane_delay_@LANE@
+      -buffer_name lane_delay_@LANE@ -net_name lane_delay_net_@LANE@
   }]]]
   set arrival [get_property [sta::find_pin $pin_name] arrival_max_rise]
   puts [format "lane branch: %s at %.1f ps after %d delay buffers" $pin_name $arrival $added]

@@ -8,14 +8,15 @@ value to 64 bits, and sends full chunks of eight values out on a 512-bit
 AXI4-Stream. It is built in ASAP7 at 1.06 GHz (943 ps). One hardened lane
 (`dec_lane`) fills all four seats of the top (`ieper_dec`).
 
-<img src="runs/img/dec_lane_route.png" width="320" alt="Routed decode lane, register files along both long edges">
+<img src="runs/img/ieper_dec_route.png" width="480" alt="Routed top: four lanes along the north edge over the strip of ingress buffers and the merger">
 
 **Status: not signed off.** The lane is routed, streamed to GDS and through a
 whole `signoff run`, which reads OPEN with setup (-31.2 ps), hold (-3.6 ps),
-slew and clock slew on the pending list (run 08). The top has its clock
-tree and global route on the placed lane's views and is in detailed routing;
-its GDS, its sign-off run and flat timing across the levels do not exist yet.
-The RTL is not frozen.
+slew and clock slew on the pending list (run 08). The top is routed clean and
+streamed to GDS, but misses setup by 265 ps and hold by 298 ps after
+extraction (run 07). Its sign-off run has no result yet, and flat timing and
+the top's scan shift simulation failed to run on a naming fault of the clock
+branch, fixed for the next run. The RTL is not frozen.
 
 ## Targets and results
 
@@ -28,17 +29,17 @@ equivalence checks confirm. The bench figures are from 67d3c7d.
 |---|---|---|---|
 | Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS -31.2 ps, TNS -1.566 ns (135 endpoints); shift +3.18 ns | run 08 |
 | Hold, lane, every corner | no negative slack | -3.6 ps at FF (3 register file write pins), +5.6 ps at SS | run 08 |
-| Core clock, top | 943 ps at SS | -40.8 ps after the clock tree (placement parasitics), -297.9 ps on the global routes, not repaired there | run 07 |
+| Core clock, top | 943 ps at SS, no negative slack at any corner | setup -264.9 ps, hold -297.9 ps, routed and extracted (`final.tcl`); -40.8 ps after the clock tree | run 07 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload` (RTL), run 08 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,549 synthesized, 57,573 logic cells in sign-off's count, 72,976 placed after clock tree and repair, at `FIELD_SLOTS` = 3 | run 08 |
 | Top size besides the lanes | planned 15,000 cells | 40,249 synthesized, 53,962 placed after the clock tree | run 07 |
-| SLVT share | at most 28% of cells | lane 5.7% routed; top 3.6% after the clock tree | runs 06, 07 |
+| SLVT share | at most 28% of cells | lane 5.7%, top 3.6%, total with four lanes 5.35%, routed | `flow/checks/slvt_share.tcl`, runs 06, 07 |
 | Lane outline | aspect 1.5, 48% starting utilization | 118.80 x 178.20 um die, aspect 1.5000, 48.18% at the floorplan | run 06, CI |
 | Lane pins and layers | all on the south edge, M1 to M6 | held by `flow/check_floorplan.tcl` on the routed lane (no signal wire above M6) | run 08 |
 | Top floorplan | lanes in a row along the north, channels at most 12 um | 515.2 x 280.8 um die, channels 9.98 to 10.03 um | run 07 |
 | Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | `flow/checks/target_checks.sh` |
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh` |
-| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,538 to 2,539 flops shift clean on the routed netlist; top: not yet run on the routed netlist, and its placed chains differ by 4 flops | run 08, `flow/checks/scan_shift.py` |
+| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,538 to 2,539 flops shift clean on the routed netlist; top: chains traced intact on the routed netlist (12,512 to 12,516 and 77 flops, 4 apart) but not simulated | runs 07, 08, `flow/checks/scan_shift.py` |
 | No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL and synthesized netlists | `flow/checks/four_state.sh` |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.74% (5.2 mV); top not run | run 08 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: OPEN on slack, clocks and electrical, all in `signoff/pending` (24 checks pass, DRC and LVS among them, figures recorded in `runs/signoff.csv`); top: not run | run 08 |
@@ -47,14 +48,20 @@ equivalence checks confirm. The bench figures are from 67d3c7d.
 
 Every item that signoff fails stands in `signoff/pending` with its figure.
 
-- The top is in detailed routing. Its GDS, its whole sign-off run, the scan
-  shift check on its routed netlist, flat timing across the four lanes, the
-  top's IR drop and the SLVT share in total follow from it.
+- The top's whole sign-off run, flat timing across the four lanes, the top's
+  IR drop and the scan shift simulation of the routed top have no result.
+  Flat timing and the scan simulation stopped on instances and nets of the
+  same name in the lane clock branch, which the branch script no longer
+  makes.
+- The top's timing after routing: the flush input registers sit under split
+  gates whose groups spread up to 192 um (now bounded at 40 um), and the
+  lane pins arrive about 180 ps earlier on the extracted branch than in the
+  estimate it was balanced to. Both need a new top clock tree.
 - Timing: the lane misses setup by 31 ps on the boundary finder's row-gate
   enable, which asks for an RTL change, and hold by 4 ps at FF. The top was
   not repaired on its global routes, because the incremental global route
-  under repair stopped with GRT-0228, and misses setup by about 300 ps there.
-  No ECO stage was run on either routed database.
+  under repair stopped with GRT-0228, and misses setup by 265 ps and hold by
+  298 ps after routing. No ECO stage was run on either routed database.
 - The top's clock tree is delayed at its root by about 255 ps so that the
   farthest lane, 535 um of repeated wire from the west clock port, can meet
   it (R20). The top's registers are then clocked most of a period late, which
