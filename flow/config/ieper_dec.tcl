@@ -71,14 +71,14 @@ set bump_origin {33.1 8.1}
 # Scan chains
 # Chains 0 to 3 leave the last lane and end in the top's core flops. Chain 4
 # holds the register domain alone. The fourth field counts the lanes' flops
-# ahead of each head: the lane splits its 10,155 flops into chains of 2,538,
-# 2,539, 2,539 and 2,539, four lanes deep, and the scan shift check fails when
+# ahead of each head: the lane splits its 10,187 flops into chains of 2,546,
+# 2,547, 2,547 and 2,547, four lanes deep, and the scan shift check fails when
 # these figures go out of date.
 set scan_chains {
-  {u_lane3/scan_out[0] scan_out[0] clk 10152}
-  {u_lane3/scan_out[1] scan_out[1] clk 10156}
-  {u_lane3/scan_out[2] scan_out[2] clk 10156}
-  {u_lane3/scan_out[3] scan_out[3] clk 10156}
+  {u_lane3/scan_out[0] scan_out[0] clk 10184}
+  {u_lane3/scan_out[1] scan_out[1] clk 10188}
+  {u_lane3/scan_out[2] scan_out[2] clk 10188}
+  {u_lane3/scan_out[3] scan_out[3] clk 10188}
   {scan_in[4] scan_out[4] reg_clk}
 }
 

@@ -55,7 +55,10 @@ proc mean_register_arrival {port} {
 # Add delay buffers until a pin's arrival has grown by the amount needed
 # The first buffer measures the step, the bulk follows in one go, and the
 # last ones are measured one at a time, since each estimate of the parasitics
-# takes seconds at this size.
+# takes seconds at this size. The bulk stops one step short, since a buffer
+# in a chain adds more than the first one, which the pin's own wire slowed:
+# a full bulk overshot lane 1's target by 9.5 ps in run 10, more than half a
+# step.
 proc delay_until {pin_name needed insert} {
   global lane_delay_step
   set arrival {get_property [sta::find_pin $pin_name] arrival_max_rise}
@@ -67,7 +70,7 @@ proc delay_until {pin_name needed insert} {
   apply $insert [incr added]
   estimate_parasitics -placement
   set step [expr {max(1.0, [eval $arrival] - $start)}]
-  set bulk [expr {int(($needed - ([eval $arrival] - $start)) / $step)}]
+  set bulk [expr {int(($needed - ([eval $arrival] - $start)) / $step) - 1}]
   for {set index 0} {$index < $bulk} {incr index} {
     apply $insert [incr added]
   }
