@@ -263,17 +263,20 @@ in CI.
        their registers and need 67.5 ps of setup. The clones missed by
        23.1 ps at SS.
      - Medium
-     - The registered ``m_axis_tready`` of the plan is not built, because a
-       skid entry costs about 530 flops and a 2:1 select on every output bit.
-       The output register's clock gate now opens on a ready beat alone, and
-       a beat that was not taken is held on the D pins. The port then reaches
-       only D pins, which have the full east-edge budget of 445 ps. Synthesis
-       adds 597 cells (83.6 um2) and no flop. At SS with ideal clocks, the
-       worst path from the port moves from the gate's enable (297.9 ps slack,
-       before the clone's 134 ps advance) to an output register's D pin
-       (129.3 ps slack, with no advance).
+     - First, the output register's clock gate opened on a ready beat alone
+       and a beat that was not taken was held on the D pins. At the top's
+       clock tree on the frozen lane (run 12) the port still missed by
+       90.3 ps at SS, now at 516 of those D pins, behind a buffer tree of
+       five levels. The output register is now two banks. The bank that is
+       not shown loads the head beat whenever one is ready, and an accepted
+       beat only turns the bank select, so the port reaches the valid flag,
+       the select and the FIFO's read control (about 20 flops) and no data
+       flop. This is the registered ``m_axis_tready`` of the plan, at the
+       cost of 524 flops and a 2:1 select on every output bit. The ports see
+       the same beats in the same cycles as before (bench figures unchanged).
      - ``backpressure``, ``flow/checks/target_checks.sh``, top timing runs
-     - Open until the top's next clock tree run
+     - Passed on the bench, open until the top's next clock tree run
+
 The budget read also checked these and found them sound: the window loop
 (about 500 ps of 915 ps), the edge budgets (515 ps west and 445 ps east inside
 the block), a 220 um flush wire within the top's share of the lane budget, and

@@ -644,14 +644,13 @@ uncertainty (943 - 400 - 28 = 515 ps at the west edge, for example).
 Data ports are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. The
 input and output registers sit at their edge.
 
-``m_axis_tready`` is not registered. It is used in the cycle it arrives by the
-output register at the east edge and by the output FIFO's read control, and it
-reaches D pins only. The output register's clock gate opens whenever a beat is
-ready, and a beat that was not taken is held by a select on the D pins. The
-gate's enable is kept free of the port because the gate's clones take the
-clock about one gate delay ahead of their registers and need a setup of about
-70 ps of their own. A registered ``m_axis_tready`` would need a skid entry of
-about 530 flops to keep one beat per cycle.
+``m_axis_tready`` is taken into registers at the east edge in the cycle it
+arrives, and reaches only the valid flag, the select of the output bank and
+the output FIFO's read control. The output register is built as two banks.
+The bank that is not shown takes the head beat whenever one is ready, and an
+accepted beat only turns the select to it, so the 524 data and tag flops never
+wait for the port. The ports see the same beats in the same cycles as from a
+single output register, and the flush bound below is unchanged.
 
 Lane port budget
 ----------------

@@ -161,3 +161,14 @@ record check holds later runs to them.
      - 0 (drc 0)
      - 72,679 placed, 54.9%
      - `11 <11_lane_freeze.rst>`__
+   * - 12
+     - top
+     - 317e278, scripts 8db628f
+     - clock tree (global route not finished)
+     - -90.3 at the clock tree; -30.7 at placement
+     - -46.5
+     - met at the clock tree
+     - not routed
+     - not routed
+     - 53,802, 71.9% placed
+     - `12 <12_top_frozen_lane_clock_tree.rst>`__

@@ -49,7 +49,6 @@ module output_fifo
   logic                        out_free;
   logic                        load_beat;
   logic                        pop;
-  logic                        out_clk;
   logic [255:0]                low_selected;
   logic [255:0]                high_selected;
   logic [11:0]                 tags_selected;
@@ -161,42 +160,55 @@ module output_fifo
     end
   end
 
-  // output register
+  // output banks
+  // The bank that is not shown takes the head beat whenever one is ready, and
+  // a load only turns the select to it. m_axis_tready, which arrives 470 ps
+  // into the cycle, then reaches the valid flag, the select and the queue
+  // pointers, and never the data and tag flops. The ports see the same
+  // beats in the same cycles as from a single output register.
+  logic               out_bank;
+  logic [1:0][511:0]  bank_data;
+  logic [1:0][10:0]   bank_user;
+  logic [1:0]         bank_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
+      out_bank <= 1'b0;
     end else if (out_free) begin
       m_axis_tvalid <= beat_ready;
+      out_bank <= out_bank ^ beat_ready;
     end
   end
 
-  // Keep m_axis_tready out of the clock gate's enable and hold a beat that
-  // was not taken on the D pins instead. The port arrives 470 ps into the
-  // cycle, and the gate's clones take the clock ahead of their registers with
-  // a setup of their own, which leaves an enable much less time than a D pin.
-  clock_gate u_out_gate (
-    .clk(clk),
-    .enable(beat_ready || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(out_clk)
-  );
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic bank_clk;
 
-  always_ff @(posedge out_clk) begin
-    if (out_free || !rst_n) begin
-      m_axis_tdata <= {high_selected, low_selected};
-    end
-    if (!rst_n) begin
-      m_axis_tuser[10:0] <= '0;
-      m_axis_tlast <= 1'b0;
-    end else if (out_free && close_pending) begin
-      m_axis_tuser[10:0] <= CLOSING_USER;
-      m_axis_tlast <= 1'b1;
-    end else if (out_free) begin
-      m_axis_tuser[10:0] <= tags_selected[10:0];
-      m_axis_tlast <= tags_selected[11];
+    clock_gate u_gate (
+      .clk(clk),
+      .enable((beat_ready && out_bank != 1'(bank)) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_data[bank] <= {high_selected, low_selected};
+      if (!rst_n) begin
+        bank_user[bank] <= '0;
+        bank_last[bank] <= 1'b0;
+      end else if (close_pending) begin
+        bank_user[bank] <= CLOSING_USER;
+        bank_last[bank] <= 1'b1;
+      end else begin
+        bank_user[bank] <= tags_selected[10:0];
+        bank_last[bank] <= tags_selected[11];
+      end
     end
   end
 
+  assign m_axis_tdata = bank_data[out_bank];
+  assign m_axis_tuser[10:0] = bank_user[out_bank];
+  assign m_axis_tlast = bank_last[out_bank];
   assign m_axis_tuser[15:11] = '0;
 
 endmodule
