@@ -8,7 +8,7 @@ concrete cases through one kind of failure (ordinary operation, limits, errors
 and mode changes, and the budgets) by hand, without running a flow. A second
 review of the fixed architecture found R12 to R16, the first synthesis and
 placement runs found R17 and R18, and the first clock trees and checks found
-R19 to R22. The specification carries
+R19 to R23. The specification carries
 all fixes below, as built. The bench runs are named as in the Ieper-DEC
 specification, section Verification.
 
@@ -275,6 +275,21 @@ in CI.
        cost of 524 flops and a 2:1 select on every output bit. The ports see
        the same beats in the same cycles as before (bench figures unchanged).
      - ``backpressure``, ``flow/checks/target_checks.sh``, top timing runs
+     - Passed on the bench, open until the top's next clock tree run
+   * - R23
+     - Found at the top's clock tree (run 13): ``s_axis_tvalid`` set the
+       write enable of the splitter's input buffer, a NOR2 and a BUFx24 with
+       152 loads ahead of the D pins of 524 data flops. After repair it
+       missed by 29.6 ps at SS, because the capture registers take the clock
+       about 120 ps ahead of the input delay's reference once the 5% derates
+       are applied to a latency of about 700 ps.
+     - Medium
+     - The entry at the write index, which is always free while
+       ``s_axis_tready`` is high, takes the input bus in every such cycle,
+       and ``s_axis_tvalid`` only moves the write index and sets the entry's
+       flags. The ports see the same beats in the same cycles as before (bench
+       figures unchanged).
+     - All bench runs, ``flow/checks/four_state.sh``, top timing runs
      - Passed on the bench, open until the top's next clock tree run
 
 The budget read also checked these and found them sound: the window loop

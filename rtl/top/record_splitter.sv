@@ -154,8 +154,12 @@ module record_splitter
   end
 
   // store the beat
+  // The free entry takes the input bus whenever s_axis_tready is high, and
+  // s_axis_tvalid only moves the write index. The port then reaches a few
+  // control flops and none of the data flops. The entry at the write index is
+  // always free while the ready flag is high.
   always_ff @(posedge clk) begin
-    if (fifo_push) begin
+    if (s_axis_tready) begin
       fifo_data[fifo_write_index] <= s_axis_tdata;
       fifo_valid_end[fifo_write_index] <= input_valid_end;
     end

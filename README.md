@@ -29,12 +29,15 @@ path after the clock tree, R22). A later RTL change needs a reason from a
 report, a review or a failing test, which its commit message names. The
 layouts of runs 06 to 10 come from netlists before the freeze.
 
-One change followed the freeze. At the top's clock tree on the frozen lane
-(run 12), `m_axis_tready` still missed by 90.3 ps at 516 D pins of the output
-register, so the output register is now two banks and the port reaches only
-the valid flag, the bank select and the FIFO's read control (R22). The ports
-see the same beats in the same cycles, and the bench figures are unchanged.
-The lane is not affected.
+Two changes followed the freeze, both at the top's ports. At the top's clock
+tree on the frozen lane (run 12), `m_axis_tready` still missed by 90.3 ps at
+516 D pins of the output register, so the output register is now two banks
+and the port reaches only the valid flag, the bank select and the FIFO's read
+control (R22). In run 13, `s_axis_tvalid` then missed by 29.6 ps at the write
+enable of the splitter's input buffer, so the free entry now takes the bus
+whenever `s_axis_tready` is high and the port moves only the write index
+(R23). In both, the ports see the same beats in the same cycles, and the bench
+figures are unchanged. The lane is not affected.
 
 ## Targets and results
 
