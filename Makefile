@@ -27,15 +27,14 @@ FINAL_INPUTS := $(BUILD)/5_3_eco.odb $(ROUTE_CONFIG) flow/scripts/final.tcl
 GDS_INPUTS := $(BUILD)/6_final.odb flow/scripts/gds.sh
 
 # The top reads the hardened lane's abstract at every stage from the floorplan
-# on. Floorplan, grid and placement follow its LEF alone, so that the top can be
-# placed on an early view while the lane is routed, and the clock tree and the
-# routing stages follow its Liberty views as well.
+# on. The grid follows its LEF alone, and the timed stages its Liberty views as
+# well.
 ifeq ($(LEVEL),ieper_dec)
 LANE_VIEWS := build/lane_views/dec_lane.lef build/lane_views/dec_lane_SS.lib build/lane_views/dec_lane_TT.lib build/lane_views/dec_lane_FF.lib
-FLOORPLAN_INPUTS += build/lane_views/dec_lane.lef
+FLOORPLAN_INPUTS += $(LANE_VIEWS)
 PDN_INPUTS += build/lane_views/dec_lane.lef
-GLOBAL_INPUTS += build/lane_views/dec_lane.lef
-PLACE_INPUTS += build/lane_views/dec_lane.lef
+GLOBAL_INPUTS += $(LANE_VIEWS)
+PLACE_INPUTS += $(LANE_VIEWS)
 CTS_INPUTS += $(LANE_VIEWS)
 GRT_INPUTS += $(LANE_VIEWS)
 DRT_INPUTS += $(LANE_VIEWS)
@@ -98,8 +97,11 @@ grt: cts
 route: grt
 	$(call stage,5_2_route,$(OPENROAD) flow/scripts/detail_route.tcl,$(BUILD)/5_2_route.odb,$(DRT_INPUTS))
 
+# The ECO stage runs in rounds, each on the layout of the one before
+ECO_ROUNDS := 1
+ECO_COMMAND := sh -c 'for round in $$(seq $(ECO_ROUNDS)); do env ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 eco: route
-	$(call stage,5_3_eco,$(OPENROAD) flow/scripts/eco.tcl,$(BUILD)/5_3_eco.odb,$(ECO_INPUTS))
+	$(call stage,5_3_eco,$(ECO_COMMAND),$(BUILD)/5_3_eco.odb,$(ECO_INPUTS))
 	@cat $(BUILD)/reports/5_3_eco_summary.txt
 
 final: eco

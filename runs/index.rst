@@ -172,3 +172,14 @@ record check holds later runs to them.
      - not routed
      - 53,802, 71.9% placed
      - `12 <12_top_frozen_lane_clock_tree.rst>`__
+   * - 13
+     - top
+     - 6125b9f, early lane views
+     - global route (trial of layer assignment)
+     - -92.5 resistance-aware, -456.6 default, before repair; -29.6 at the clock tree
+     - -10.3
+     - -7.4
+     - 0
+     - not routed
+     - 54,397, 72.1% placed
+     - `13 <13_top_output_banks.rst>`__

@@ -9,7 +9,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 5
 
 # Global routing
+# Layers are assigned by resistance, so that the long strip wires and clock
+# legs take the upper layers. With the default assignment, the clock tree of
+# run 13 read -456.6 ps setup and -161.1 ps hold on its global routes before
+# repair, and -92.5 ps and -7.4 ps with it.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set global_route_options {-resistance_aware}
 
 # Row fill
 # Each flavour needs fillers of its own implant, so all three are listed.
@@ -36,5 +41,8 @@ set root_delay_cell BUFx4_ASAP7_75t_L
 # Repair after global routing
 # At the top, the incremental global route under repair stops with GRT-0228
 # (an edge usage of 65535 against a limit of 3300), so every net is routed
-# again after the repair.
+# again after the repair. In the trial of run 10, one pass left new long wires
+# on the hold buffers unrepaired (-69 ps before the second route, -335 ps
+# after it), so a second pass repairs on the final routes.
 set repair_after_global_route reroute
+set repair_passes 2

@@ -5,8 +5,26 @@ source flow/config/$::env(LEVEL).tcl
 source flow/config/$::env(LEVEL)_route.tcl
 set build build/$::env(LEVEL)
 set reports $build/reports
-set input $build/5_2_route.odb
-set output $build/5_3_eco.odb
+
+# Rounds
+# The stage runs in rounds, each on the layout that the one before wrote; the
+# last writes 5_3_eco.odb and its reports under the stage's own name. The
+# first round repairs at no margin. A later round repairs with a margin of
+# its own, since what it repairs are misses of a few picoseconds that the
+# earlier round's new detailed routes left, and its own routes move the
+# figures as much again: round 1 on the lane ended at -5.6 ps. The Makefile
+# runs one round until a second has been seen to converge.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set setup_margins {0 10}
+if {$round < 1 || $round > $rounds} {
+  error "eco: round $round of $rounds"
+}
+set setup_margin [lindex $setup_margins [expr {min($round, [llength $setup_margins]) - 1}]]
+set input [expr {$round == 1 ? "$build/5_2_route.odb" : "$build/5_3_eco_round[expr {$round - 1}].odb"}]
+set output [expr {$round == $rounds ? "$build/5_3_eco.odb" : "$build/5_3_eco_round$round.odb"}]
+set round_name [expr {$round == $rounds ? "5_3_eco" : "5_3_eco_round$round"}]
+puts "eco: round $round of $rounds, $input to $output, setup margin $setup_margin ps"
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
 read_db $input
@@ -46,9 +64,10 @@ puts "eco: [llength $routed_nets] routed nets, $input_entries wire entries set a
 # The kit has one set of extraction rules, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/5_2_route.spef
-read_spef -corner ss $build/5_2_route.spef
-read_spef -corner ff $build/5_2_route.spef
+set spef [file rootname $input].spef
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
 
 # Put the wires back
 set extracted_entries [wire_entries $routed_nets]
@@ -84,7 +103,7 @@ proc print_slack {label figures} {
     puts [format "eco: %s %s wns_ps %.1f tns_ps %.1f worst_hold_ps %.1f" $label $corner $wns $tns $hold]
   }
 }
-set stage 5_3_eco_before
+set stage ${round_name}_before
 source flow/scripts/reports.tcl
 set before [corner_slack]
 print_slack before $before
@@ -100,7 +119,7 @@ dict for {corner values} $before {
 if {$misses == 0} {
   file copy -force $input $output
   foreach suffix {timing.txt units.txt summary.txt} {
-    file copy -force $reports/5_3_eco_before_$suffix $reports/5_3_eco_$suffix
+    file copy -force $reports/${round_name}_before_$suffix $reports/${round_name}_$suffix
   }
   puts "eco: setup and hold met at ss and ff, $input passed through to $output unchanged"
   exit
@@ -161,11 +180,18 @@ set pins_before [net_pins $block]
 # Changed nets are timed on their global routes, every other net on the SPEF.
 # scan_en is released for repair_design, as at the earlier stages, so that the
 # test enables of the clock gates get their buffers too.
+# A later round reads a layout whose routing guides the earlier round left
+# stale on some nets: the repair of round 2 on run 11's lane stopped with
+# RSZ-0074 (a guide reaching 1 of a net's pins). The guides of every net are
+# built again first; the detailed wires stay as they are.
+if {$round > 1} {
+  global_route -congestion_iterations 100 -verbose
+}
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 keep_references 0
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 keep_references 1
@@ -209,11 +235,11 @@ dict for {name places} $pins_after {
 puts "eco: [llength $changed_nets] nets new or changed, $destroyed wires destroyed"
 
 # Route the changed nets globally
-global_route -end_incremental -verbose -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental -verbose -congestion_report_file $reports/${round_name}_congestion.rpt
 
 # Report timing after repair
 # Nets that the repair changed are timed on their global routes.
-set stage 5_3_eco
+set stage $round_name
 source flow/scripts/reports.tcl
 print_slack before $before
 print_slack after [corner_slack]
@@ -233,7 +259,7 @@ while 1 {
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
-      -output_drc $reports/5_3_eco_drc.rpt \
+      -output_drc $reports/${round_name}_drc.rpt \
       -droute_end_iter 64 \
       -verbose 1
   } message]
@@ -271,8 +297,8 @@ global_connect
 
 # Write the database
 if {$violations > 0} {
-  write_db $build/5_3_eco_violations.odb
-  error "eco: $violations routing violations, see $reports/5_3_eco_drc.rpt"
+  write_db $build/${round_name}_violations.odb
+  error "eco: $violations routing violations, see $reports/${round_name}_drc.rpt"
 }
 check_antennas
 write_db $output

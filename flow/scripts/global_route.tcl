@@ -26,10 +26,14 @@ set_placement_padding -global -left $place_padding -right $place_padding
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {![info exists global_route_options]} {
+  set global_route_options {}
+}
 proc route_globally {name} {
-  global build reports
+  global build reports global_route_options
   utl::teeStringBegin
-  global_route -congestion_iterations 100 -allow_congestion -verbose -congestion_report_file $reports/${name}_congestion.rpt
+  global_route -congestion_iterations 100 -allow_congestion -verbose {*}$global_route_options \
+    -congestion_report_file $reports/${name}_congestion.rpt
   set log [utl::teeStringEnd]
   if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
     error "route: no overflow total in the global route report"
@@ -45,8 +49,11 @@ route_globally 5_1_grt
 # Repair on global route parasitics
 # With "incremental", the routes of every net that repair touches are redone
 # incrementally. With "reroute", every net is routed again after repair,
-# for a level where the incremental router stops (GRT-0228). scan_en is
-# released for repair_design as at placement and clock tree.
+# for a level where the incremental router stops (GRT-0228), and repair runs
+# again on the new routes, $repair_passes times in all: a pass times the nets
+# that it adds on placement estimates, and the route after it can take other
+# paths for them, so only the next pass sees their wires. scan_en is released
+# for repair_design as at placement and clock tree.
 estimate_parasitics -global_routing
 proc repair_on_routes {} {
   global hold_margin repair_max_utilization
@@ -67,9 +74,20 @@ switch -- $repair_after_global_route {
     estimate_parasitics -global_routing
   }
   reroute {
-    repair_on_routes
-    route_globally 5_1_grt_repair
-    estimate_parasitics -global_routing
+    if {![info exists repair_passes] || $repair_passes < 1} {
+      error "route: reroute mode needs repair_passes of 1 or more"
+    }
+    for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+      puts "route: repair pass $pass of $repair_passes"
+      repair_on_routes
+      route_globally 5_1_grt_repair$pass
+      estimate_parasitics -global_routing
+      utl::redirectFileBegin $reports/5_1_grt_repair${pass}_timing.txt
+      report_worst_slack -max -digits 1
+      report_tns -digits 1
+      report_worst_slack -min -digits 1
+      utl::redirectFileEnd
+    }
   }
   none {
     puts "route: no repair on the global routes at this level"

@@ -46,7 +46,9 @@ puts $channel "# Written by flow/scripts/lane_abstract.tcl from $sdc_func, drive
 puts $channel [join $kept "\n"]
 close $channel
 set routed [file exists [file rootname $source].spef]
-set ::clock_tree_built $routed
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set tree_built [expr {[llength [$clock_net getITerms]] <= 16}]
+set ::clock_tree_built $tree_built
 read_sdc $sdc
 
 # Build a clock tree in this session if the lane has none yet
@@ -55,17 +57,15 @@ read_sdc $sdc
 # written back.
 source $kit_rc
 set_wire_rc -clock -layer M5
-set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-if {[llength [$clock_net getITerms]] > 16} {
+if {!$tree_built} {
   set primary [lindex $flavours 0]
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary -buf_list BUFx8_ASAP7_75t_$primary -sink_clustering_enable
-  set_propagated_clock [all_clocks]
   puts "lane abstract: clock tree built in the session, the source has none"
 }
 
 # Time the lane on its extracted or estimated parasitics and write its model
+set_propagated_clock [all_clocks]
 if {$routed} {
-  set_propagated_clock [all_clocks]
   read_spef [file rootname $source].spef
 } else {
   estimate_parasitics -placement
