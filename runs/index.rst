@@ -183,3 +183,14 @@ record check holds later runs to them.
      - not routed
      - 54,397, 72.1% placed
      - `13 <13_top_output_banks.rst>`__
+   * - 15
+     - lane
+     - 317e278 (freeze), scripts cfd87a8
+     - routed, one ECO round, GDS, views, ``signoff run``
+     - -5.6
+     - -0.045
+     - +9.1
+     - 0
+     - 0 (drc 0)
+     - 72,937 placed
+     - `15 <15_lane_eco_signoff.rst>`__

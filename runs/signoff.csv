@@ -1,18 +1,18 @@
 name,figure,value
 dec_lane,bench_cycles,5787
 dec_lane,bench_values_per_kcycle,7693
-dec_lane,cell_area_um2,9762.02
+dec_lane,cell_area_um2,9781.44
 dec_lane,core_area_um2,20978.1
 dec_lane,die_area_um2,21363.1
 dec_lane,excepted_endpoints,8
 dec_lane,exceptions,4
-dec_lane,hold_slack_ns,0.003647
+dec_lane,hold_slack_ns,0.009079
 dec_lane,period_ns,0.943
-dec_lane,power_mw,67.5634
-dec_lane,setup_slack_ns,-0.03251
+dec_lane,power_mw,67.5756
+dec_lane,setup_slack_ns,-0.005588
 dec_lane,synth_cells,63551
 dec_lane,timed_endpoints,43472
-dec_lane,wire_length_um,486004
+dec_lane,wire_length_um,486641
 ieper_dec,bench_cycles,5787
 ieper_dec,bench_values_per_kcycle,7693
 ieper_dec,cell_area_um2,7654.88

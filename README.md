@@ -10,14 +10,15 @@ AXI4-Stream. It is built in ASAP7 at 1.06 GHz (943 ps). One hardened lane
 
 <img src="runs/img/ieper_dec_route.png" width="480" alt="Routed top: four lanes along the north edge over the strip of ingress buffers and the merger">
 
-**Status: not signed off.** Both levels are routed, streamed to GDS and
-through a whole `signoff run`. The lane, rebuilt from the frozen RTL, reads
-OPEN on setup (-32.5 ps) and on the slew of 8 test enable pins (run 11); the
-top, still on the lane of before the freeze, reads FAIL on setup
-(-264.9 ps), hold (-203.5 ps), clocks, slew, its lane obstructions and IR drop
-(9.60%), all on the pending list (run 09). Flat timing has run over all four
-lane instances in both modes at every corner, and the top's scan chains shift
-clean but are 4 flops apart. The RTL is frozen at 317e278.
+**Status: not signed off.** The lane is routed, streamed to GDS and through
+a whole `signoff run`, which reads OPEN on setup alone (-5.6 ps at 16 row gate
+clones, run 15). The top was last routed and signed off on the lane of before
+the freeze (run 09, FAIL on setup, hold, clocks, slew, its lane obstructions
+and IR drop, all on the pending list). It is being rebuilt on the frozen lane:
+two RTL changes at its ports and resistance-aware global routing took its
+misses on the global routes from -456.6 ps to -92.5 ps before repair (run 13),
+and it has not been routed in detail since. The RTL is frozen at 317e278,
+with the two port changes after it.
 
 ## RTL freeze
 
@@ -42,19 +43,19 @@ figures are unchanged. The lane is not affected.
 ## Targets and results
 
 Figures name the run that made them; the run records are in [runs/](runs/index.rst).
-The lane layout of run 11 comes from the frozen RTL (317e278). The top layout
+The lane layout of run 15 comes from the frozen RTL (317e278). The top layout
 of runs 07 and 09 comes from 67d3c7d and holds the lane of run 06, whose
 outline (118.80 x 178.20 um) the freeze changed. The bench figures are the
-same at 67d3c7d and at the freeze.
+same at 67d3c7d, at the freeze and after the two port changes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS -32.5 ps, TNS -0.342 ns (66 endpoints, window control loop) in sign-off; after the ECO stage -5.6 ps, TNS -0.045 ns (16 row gate clones), hold +9.1 ps, in `final.tcl`'s extraction only | run 11 |
-| Hold, lane, every corner | no negative slack | +3.6 ps at FF, met at every corner | run 11 |
+| Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS -5.6 ps, TNS -0.045 ns (16 of 21,454 endpoints, row gate clones) after one ECO round, in sign-off | run 15 |
+| Hold, lane, every corner | no negative slack | +9.1 ps at FF, met at every corner | run 15 |
 | Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -264.9 ps (1,602 endpoints), hold -203.5 ps at FF | run 09 |
 | Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -283.1 ps, hold -196.9 ps; FF hold -211.7 ps; TT setup -54.8 ps (per lane and port group in the record) | run 09 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze; runs 09 and 11 (gate-level simulation passes) |
-| Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,551 synthesized, 72,679 placed after clock tree and repair, at `FIELD_SLOTS` = 3 | run 11 |
+| Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,551 synthesized, 72,937 placed after the ECO stage, at `FIELD_SLOTS` = 3 | run 15 |
 | Top size besides the lanes | planned 15,000 cells | 40,249 synthesized, 53,962 placed after the clock tree | runs 07, 09 |
 | SLVT share | at most 28% of cells | lane 5.7%, top 3.6%, total with four lanes 5.35%, routed | `flow/checks/slvt_share.tcl`, runs 06, 07 |
 | Lane outline | aspect 1.5, 48% starting utilization | 119.34 x 179.01 um die, aspect 1.5000, 47.78% at the floorplan | run 11, CI |
@@ -64,8 +65,8 @@ same at 67d3c7d and at the freeze.
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
 | Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 11); top: every chain shifts clean on the routed netlists, but the clk chains are 12,512 to 12,516 flops (4 apart), a miss | runs 09, 11, `flow/checks/scan_shift.py` |
 | No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze | `flow/checks/four_state.sh` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.54% VDD, 0.62% VSS; top 9.60% VDD, 7.39% VSS (1.59% and 1.51% with the new grid rebuilt on the same layout, not yet built) | runs 11, 09 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: OPEN on slack and electrical; top: FAIL on slack, clocks, electrical, macros, IR drop and levels, all in `signoff/pending` (24 checks pass at each level, DRC and LVS among them; figures in `runs/signoff.csv`) | runs 11, 09 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.54% VDD, 0.62% VSS; top 9.60% VDD, 7.39% VSS (1.59% and 1.51% with the new grid rebuilt on the same layout, not yet built) | runs 15, 09 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: OPEN on slack alone (26 checks pass, DRC and LVS among them); top: FAIL on slack, clocks, electrical, macros, IR drop and levels (24 checks pass), all in `signoff/pending`; figures in `runs/signoff.csv` | runs 15, 09 |
 
 ## What is open
 
