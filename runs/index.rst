@@ -183,6 +183,17 @@ record check holds later runs to them.
      - not routed
      - 54,397, 72.1% placed
      - `13 <13_top_output_banks.rst>`__
+   * - 14
+     - top
+     - 9be4f7f, early lane views
+     - global route (detailed route started)
+     - -33.7 on the global routes before repair; -18.3 at the clock tree
+     - -3.02
+     - -7.6
+     - 0
+     - not routed
+     - 55,014, 72.1% placed
+     - `14 <14_top_splitter_input.rst>`__
    * - 15
      - lane
      - 317e278 (freeze), scripts cfd87a8

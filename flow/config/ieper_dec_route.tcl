@@ -39,10 +39,11 @@ set lane_repeater_um 60.0
 set root_delay_cell BUFx4_ASAP7_75t_L
 
 # Repair after global routing
-# At the top, the incremental global route under repair stops with GRT-0228
-# (an edge usage of 65535 against a limit of 3300), so every net is routed
-# again after the repair. In the trial of run 10, one pass left new long wires
-# on the hold buffers unrepaired (-69 ps before the second route, -335 ps
-# after it), so a second pass repairs on the final routes.
-set repair_after_global_route reroute
-set repair_passes 2
+# The top's global routes are not repaired. On resistance-aware routes the
+# repair's own rerouting of changed nets stops with GRT-0183 (heap underflow
+# in 3D maze routing, a fault of this OpenROAD build), and the routes read
+# -33.7 ps setup and -7.6 ps hold before any repair (run 14), so the ECO
+# stage repairs on the detailed routes instead. Earlier trials found the
+# incremental router stopping with GRT-0228 at this level, and a full reroute
+# after repair leaving new long wires unrepaired (run 10).
+set repair_after_global_route none

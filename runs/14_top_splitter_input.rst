@@ -1,0 +1,80 @@
+Top with the splitter's input change, on early lane views
+=========================================================
+
+The top's netlist with both port changes (9be4f7f, R22 and R23) was placed and
+given its clock tree on the early lane views of run 13, with the scripts of
+cfd87a8, and routed globally with resistance-aware layer assignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Cells
+   * - Synthesis
+     - -
+     - -
+     - -
+     - 41,968, 10,048 flops, SLVT 8.3%
+   * - Placement, ideal clocks
+     - 0.0
+     - 0.0
+     - -28.2
+     - 46,922, 72.1%
+   * - Clock tree, after repair (1,713 s)
+     - -18.3
+     - -0.119
+     - -2.3
+     - 55,014
+   * - Global routes, resistance-aware, before repair
+     - -33.7
+     - -3.02
+     - -7.6
+     - 55,014
+
+After the clock tree, 15 endpoints miss, all by less than 19 ps:
+
+.. code-block:: text
+
+   unit                                 endpoints   worst_ps       tns_ps
+   u_flush_merger.u_output_fifo                 3       -2.4         -6.4
+   u_record_ingress.g_lane[3]                   8      -10.6        -64.9
+   u_record_ingress.u_splitter                  4      -18.3        -47.3
+
+The worst is now ``s_axis_tkeep[3]`` through the splitter's valid-end
+encoder, a chain of 14 gates, into ``fifo_valid_end``. Like the input
+buffer's data flops in run 13, the capture register takes the clock about
+30 ps ahead of the mean arrival, and about 110 ps ahead of the input delay's
+reference once the derates apply. Clocking the input port registers later,
+within the 47 ps that sign-off allows around the mean, is the next remedy on
+the clock side.
+
+Global routing
+--------------
+
+On the global routes, before any repair, the design reads -33.7 ps (TNS
+-3.02 ns) and -7.6 ps hold, the worst setup in the splitter and the segment
+control and the worst hold on scan inputs. This was measured outside the
+flow, in a session that routed the clock tree's database with the flow's
+layer settings and timed it with 4 threads.
+
+The flow's global route stage itself stopped in its first repair pass:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net net26323: heap underflow during 3D maze routing.
+   Error: global_route.tcl, 98 GRT-0183
+
+The repair reroutes the nets that it changes, and on resistance-aware routes
+this OpenROAD build stops in its 3D maze router. The fault is known in the
+router and was mended after the build installed here. Since the routes
+before repair are within 34 ps, the top's global routes are now left
+unrepaired (``repair_after_global_route none``) and the ECO stage repairs on
+the detailed routes. The clock tree stage's input hash was written by hand
+for the route settings of this change, which the clock tree stage does not
+read.
+
+Detailed routing was started on these global routes as a trial of the
+resistance-aware guides. Its result is not part of this record.
