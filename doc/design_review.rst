@@ -275,7 +275,8 @@ in CI.
        cost of 524 flops and a 2:1 select on every output bit. The ports see
        the same beats in the same cycles as before (bench figures unchanged).
      - ``backpressure``, ``flow/checks/target_checks.sh``, top timing runs
-     - Passed on the bench, open until the top's next clock tree run
+     - Passed: no miss from ``m_axis_tready`` at the top's clock tree in
+       runs 13 and 14
    * - R23
      - Found at the top's clock tree (run 13): ``s_axis_tvalid`` set the
        write enable of the splitter's input buffer, a NOR2 and a BUFx24 with
@@ -290,7 +291,8 @@ in CI.
        flags. The ports see the same beats in the same cycles as before (bench
        figures unchanged).
      - All bench runs, ``flow/checks/four_state.sh``, top timing runs
-     - Passed on the bench, open until the top's next clock tree run
+     - Passed: no miss from ``s_axis_tvalid`` at the top's clock tree in
+       run 14
 
 The budget read also checked these and found them sound: the window loop
 (about 500 ps of 915 ps), the edge budgets (515 ps west and 445 ps east inside

@@ -72,44 +72,50 @@ same at 67d3c7d, at the freeze and after the two port changes.
 
 Every item that signoff fails stands in `signoff/pending` with its figure.
 
-- The top's timing after routing: the flush input registers sit under split
-  gates whose groups spread up to 192 um (now bounded at 40 um), long strip
-  wires to lanes 2 and 3 were not repaired after global routing, and the
-  output register's clones were clocked 95 ps after the other port registers.
-  A trial with the spread bound (run 10) met -23.1 ps after the clock tree
-  but lost about 220 ps on the global routes, where stretched clock legs
-  skew launch and capture, and routing every net again after the repair left
-  new long wires unrepaired (-335 ps). The top's repair after global routing
-  has no working form yet.
+- The top's timing after routing. Runs 07, 10 and 13 lost 200 to 430 ps
+  between the clock tree and the global routes with the router's default
+  layer assignment. Resistance-aware assignment holds the top's netlist with both port changes
+  to -33.7 ps setup and -7.6 ps hold on its global routes before repair
+  (run 14). The repair on those routes stops with GRT-0183 in this OpenROAD
+  build, so the top now goes unrepaired to detailed routing and the ECO
+  stage repairs it. No detailed route of the top has finished on the frozen
+  lane, and whether the ECO stage's incremental router works at the top is
+  not known.
+- The top's input port paths lose about 110 ps to the derates on its clock
+  latency of about 700 ps, since the input delay's reference register and
+  the capture register share no clock path. The worst remaining path is the
+  splitter's valid-end encoder from `s_axis_tkeep` (-18.3 ps at the clock
+  tree, run 14). Clocking the input port registers later, within the 47 ps
+  that sign-off allows around the mean, has not been built.
 - The top's IR drop: the schema store hung on one M5 strap a rail and the
   die's south-west corner was far from a VDD bump. The grid script now straps
   the store, the strip and the lanes more densely and starts the bump array
   from a stated origin. Sign-off's own analysis of run 07's layout with the
   new grid rebuilt reads 1.59% VDD and 1.51% VSS; the top has not been placed
   and routed with it.
-- The top was placed on the placed lane's view, so its layout holds both
-  views' obstructions. The obstruction refresh now stops on that, and the top
-  is to be placed on the routed lane's LEF.
-- Timing in the lane: after the freeze the window control's loop from its
-  mode register into the held field flags misses by 32.5 ps (R17), and the
-  row gate's enable by 8.5 ps. The ECO stage brings the routed lane to
-  -5.6 ps (the row gate's clones from `verdict_start`), but sign-off has not
-  read that layout, and one more ECO round or an RTL change is needed.
-- The top must be built again on the lane of run 11, whose outline grew to
-  119.34 x 179.01 um, with the new grid and the freeze's output FIFO.
+- The top has been placed on the routed lane's views of run 15 but not yet
+  given its clock tree and routes there. Runs 13 and 14 used early views
+  (the LEF from the lane's placement and Liberty from its clock tree stage),
+  whose obstructions differ from the routed LEF by up to 19 nm at the edges and
+  whose insertion delay is about 11 ps longer.
+- Timing in the lane: after one ECO round the row gate's clones miss by
+  5.6 ps from `verdict_start` (run 15), whose path starts with three buffers
+  in a row. A second ECO round with a 10 ps margin is in `eco.tcl` but has
+  not yet finished on the lane.
 - The top's clock tree is delayed at its root by about 180 to 255 ps so that
   the farthest lane, 535 um of repeated wire from the west clock port, can
   meet it (R20). The top's registers are then clocked most of a period late,
   which costs derate on the clock paths that a lane and the top do not share.
 - `make signoff` has not run from a clean checkout. Stage times: the lane
-  takes about 2.5 h (detailed routing 1 h 45 min at 8 threads), the top's
-  detailed routing 2.5 h, and the top's sign-off run about two hours, most of
-  it in DRC.
+  takes about 3.5 h to its views (detailed routing 1 h 46 min and the ECO
+  round 51 min at 8 threads, run 15) and its sign-off about 25 minutes, the
+  top's placement and clock tree about 50 minutes, its detailed routing
+  about 2.5 h, and the top's sign-off run about two hours, most of it in DRC.
 - The lane synthesizes to about 2.4 times its planned cell count, and the top
   besides the lanes to about 2.7 times its plan (R18).
 - Mutant survivors within the bars, at the freeze: in the lane's check, 10
   (`flush_buffers.sv`) and 28 (`boundary_finder.sv`) change values that no
-  output reads; in the top's check, 105 (`chunk_scheduler.sv`, `!heap_ready`)
+  output reads; in the top's check, 104 (`chunk_scheduler.sv`, `!heap_ready`)
   changes a state that no run reaches. The survivor that added an idle framer
   step (102) went with the freeze's framer change.
 - Unknown length-delimited fields hold the lane's window for about three
