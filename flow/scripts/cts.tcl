@@ -47,6 +47,18 @@ puts "cts: [llength $macro_clock_pins] memory and [llength $block_clock_pins] la
 # Split wide clock gates
 source flow/scripts/clock_gate_split.tcl
 
+# Note the clock net of every gate
+# The tree builder can leave a gate's clock pin without a net when it drops
+# the gate from its sink list (CTS-0179 on the gate's registers afterwards).
+set gate_clock_pins {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {![string match ICG* [[$inst getMaster] getName]] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend gate_clock_pins [list $iterm [[$iterm getNet] getName]]
+}
+
 # Build the trees from the clock ports to the gates and free registers
 # The split gates drive their registers directly. Left to itself, the tree
 # builder puts two buffer levels under each gate and places the gates early
@@ -66,9 +78,10 @@ clock_tree_synthesis \
 
 # Hang each memory clock pin on its nearest leaf
 # A leaf is a tree buffer whose net reaches registers of the same root net.
+# Any gate that the tree builder left without a clock is hung the same way.
 set dbu [$block getDbUnitsPerMicron]
-foreach entry $macro_clock_pins {
-  lassign $entry iterm net_name
+proc hang_on_leaf {iterm net_name} {
+  set block [ord::get_db_block]
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e12
@@ -92,9 +105,23 @@ foreach entry $macro_clock_pins {
   }
   $iterm connect $best
 }
+foreach entry $macro_clock_pins {
+  hang_on_leaf {*}$entry
+}
 if {[llength $macro_clock_pins] > 0} {
   puts "cts: memory clock pins hung on their nearest leaves"
 }
+set dropped 0
+foreach entry $gate_clock_pins {
+  lassign $entry iterm net_name
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
+  puts "cts: [[$iterm getInst] getName] left without a clock by the tree builder, hung on its nearest leaf"
+  hang_on_leaf $iterm $net_name
+  incr dropped
+}
+puts "cts: $dropped gates hung on their nearest leaves"
 
 # Legalize the tree buffers
 set_placement_padding -global -left $place_padding -right $place_padding
