@@ -205,3 +205,14 @@ record check holds later runs to them.
      - 0 (drc 0)
      - 72,937 placed
      - `15 <15_lane_eco_signoff.rst>`__
+   * - 16
+     - top
+     - 9be4f7f, lane views of run 15
+     - clock tree
+     - -26.2
+     - -0.255
+     - -0.1
+     - not routed
+     - not routed
+     - 56,370, 72.1% placed
+     - `16 <16_top_routed_lane_views.rst>`__

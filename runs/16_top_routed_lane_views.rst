@@ -1,0 +1,82 @@
+Top on the routed lane's views
+==============================
+
+The top's netlist with both port changes (9be4f7f) was placed and given its
+clock tree on the views of run 15's routed lane (``make lane-view-files``),
+with the scripts of the commit that records this run, and routed globally
+with resistance-aware layer assignment and no repair.
+
+.. image:: img/ieper_dec_place_run16.png
+   :width: 600
+   :alt: Top placed on the routed lane's views
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Cells
+   * - Placement, ideal clocks
+     - -0.7
+     - -0.001
+     - -25.9
+     - 47,085, 72.1%
+   * - Clock tree, after repair, one gate unclocked
+     - -26.2
+     - -0.255
+     - -0.1
+     - 56,369
+   * - Clock tree, after repair, every gate clocked (1,590 s)
+     - -26.2
+     - -0.255
+     - -0.1
+     - 56,370
+
+After the clock tree, 35 endpoints miss, all in the record ingress:
+
+.. code-block:: text
+
+   unit                                 endpoints   worst_ps       tns_ps
+   u_record_ingress.g_lane[3]                   2       -7.4         -8.9
+   u_record_ingress.u_front_gate                3       -1.1         -2.4
+   u_record_ingress.u_splitter                 30      -26.2       -243.5
+
+The worst runs from the ``lanes_ready`` register over a long wire into the
+AND that makes ``s_axis_tready``, whose buffer tree now reaches the write
+enables of the splitter's input buffer (R23), with a BUFx5 driving 64 loads
+at 149 ps slew. After pessimism removal, the capture register takes the
+clock 12.1 ps earlier than ``lanes_ready``. No repair has run on these paths since the clock tree.
+
+The lane branch put 3, 5, 7 and 9 repeaters on the way to lanes 0 to 3
+(148 to 537 um from the west clock port) and delayed the top's own tree by
+203.7 ps with 8 buffers (192.5 ps needed).
+
+A gate left without a clock
+---------------------------
+
+In the first clock tree on these views, one of the 538 split gate clones,
+``u_flush_merger.u_output_fifo.g_entry[3].u_low_gate.u_icg_clone17``, came
+out of the tree builder with no net on its clock pin. The builder only warned
+about the clone's one register:
+
+.. code-block:: text
+
+   [WARNING CTS-0179] No paths found for pin
+     u_flush_merger.u_output_fifo.g_entry\[3\].low_data\[158\]$_DFF_P_/CLK.
+
+The clock report showed it as a gated register with no arrival (``-inf``).
+The clock tree stage now notes each gate's clock net before the tree is
+built, and hangs any gate that the builder leaves without a clock on its
+nearest leaf, as it does the memories' clock pins, and says so in its log.
+The clock tree was then built again:
+
+.. code-block:: text
+
+   cts: u_flush_merger.u_output_fifo.g_entry\[3\].u_low_gate.u_icg_clone17
+        left without a clock by the tree builder, hung on its nearest leaf
+   cts: 1 gates hung on their nearest leaves
+
+Global routing on this clock tree was running when this record was written,
+and no figure of it is given here.

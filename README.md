@@ -83,18 +83,21 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   not known.
 - The top's input port paths lose about 110 ps to the derates on its clock
   latency of about 700 ps, since the input delay's reference register and
-  the capture register share no clock path. The worst remaining path is the
-  splitter's valid-end encoder from `s_axis_tkeep` (-18.3 ps at the clock
-  tree, run 14). Clocking the input port registers later, within the 47 ps
-  that sign-off allows around the mean, has not been built.
+  the capture register share no clock path. On the early views the worst
+  path was the splitter's valid-end encoder from `s_axis_tkeep` (-18.3 ps at
+  the clock tree, run 14), and on the routed lane's views it is the
+  `s_axis_tready` buffer tree into the input buffer's write enables
+  (-26.2 ps, run 16). Clocking the input port registers later, within the
+  47 ps that sign-off allows around the mean, has not been built.
 - The top's IR drop: the schema store hung on one M5 strap a rail and the
   die's south-west corner was far from a VDD bump. The grid script now straps
   the store, the strip and the lanes more densely and starts the bump array
   from a stated origin. Sign-off's own analysis of run 07's layout with the
   new grid rebuilt reads 1.59% VDD and 1.51% VSS; the top has not been placed
   and routed with it.
-- The top has been placed on the routed lane's views of run 15 but not yet
-  given its clock tree and routes there. Runs 13 and 14 used early views
+- The top has been placed and given its clock tree on the routed lane's
+  views of run 15 (-26.2 ps, TNS -0.255 ns, hold -0.1 ps, run 16), but not
+  yet routed there. Runs 13 and 14 used early views
   (the LEF from the lane's placement and Liberty from its clock tree stage),
   whose obstructions differ from the routed LEF by up to 19 nm at the edges and
   whose insertion delay is about 11 ps longer.
