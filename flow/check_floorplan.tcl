@@ -242,7 +242,10 @@ set forks {}
 set on_chains 0
 set chain_index 0
 foreach chain $scan_chains {
-  lassign $chain head tail clock
+  lassign $chain head tail clock ahead
+  if {$ahead eq ""} {
+    set ahead 0
+  }
   set faults {}
   set members {}
   if {![dict exists $heads $head] || [llength [dict get $heads $head]] != 1} {
@@ -290,8 +293,8 @@ foreach chain $scan_chains {
   if {[llength $members] && [string match *first_stage* [[lindex $members end] getName]]} {
     lappend faults "ends on a synchronizer's first stage"
   }
-  check [expr {![llength $faults]}] "chain $chain_index from $head to $tail on $clock, [llength $members] flops[expr {[llength $faults] ? ": [join $faults {, }]" : ""}]"
-  dict lappend chain_lengths $clock [llength $members]
+  check [expr {![llength $faults]}] "chain $chain_index from $head to $tail on $clock, [llength $members] flops[expr {$ahead ? " after $ahead in the lanes" : ""}][expr {[llength $faults] ? ": [join $faults {, }]" : ""}]"
+  dict lappend chain_lengths $clock [expr {[llength $members] + $ahead}]
   incr on_chains [llength $members]
   incr chain_index
 }

@@ -49,6 +49,14 @@ enables of the splitter's input buffer (R23), with a BUFx5 driving 64 loads
 at 149 ps slew. After pessimism removal, the capture register takes the
 clock 12.1 ps earlier than ``lanes_ready``. No repair has run on these paths since the clock tree.
 
+The floorplan check on the placed database first missed the chain balance:
+it counted the top's own part of each ``clk`` chain (2,494, 2,490, 2,490 and
+2,491 flops) and left out the lane flops ahead of each head that the
+configuration gives. It now adds them, and the chains are 12,678, 12,678,
+12,678 and 12,679 flops long, within one flop. With the first chain's lane
+count set 4 short, the check reads a miss (12,674), as it should. The other
+floorplan, pin, macro and scan items pass.
+
 The lane branch put 3, 5, 7 and 9 repeaters on the way to lanes 0 to 3
 (148 to 537 um from the west clock port) and delayed the top's own tree by
 203.7 ps with 8 buffers (192.5 ps needed).
