@@ -63,7 +63,7 @@ same at 67d3c7d, at the freeze and after the two port changes.
 | Top floorplan | lanes in a row along the north, channels at most 12 um | 515.2 x 280.8 um die, channels 9.98 to 10.03 um | run 07 |
 | Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | `flow/checks/target_checks.sh`, RTL at the freeze |
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
-| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 11); top: every chain shifts clean on the routed netlists, but the clk chains are 12,512 to 12,516 flops (4 apart), a miss | runs 09, 11, `flow/checks/scan_shift.py` |
+| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: the clk chains are 12,678 to 12,679 flops on the placed database of run 16 (floorplan check), and last shifted clean on run 09's routed netlists, where they were 4 flops apart | runs 09, 15, 16, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
 | No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze | `flow/checks/four_state.sh` |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.54% VDD, 0.62% VSS; top 9.60% VDD, 7.39% VSS (1.59% and 1.51% with the new grid rebuilt on the same layout, not yet built) | runs 15, 09 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: OPEN on slack alone (26 checks pass, DRC and LVS among them); top: FAIL on slack, clocks, electrical, macros, IR drop and levels (24 checks pass), all in `signoff/pending`; figures in `runs/signoff.csv` | runs 15, 09 |
