@@ -33,6 +33,11 @@ with resistance-aware layer assignment and no repair.
      - -0.255
      - -0.1
      - 56,370
+   * - Global routes, resistance-aware, no repair (1,337 s)
+     - -40.8
+     - -3.08
+     - -4.8
+     - 56,370
 
 After the clock tree, 35 endpoints miss, all in the record ingress:
 
@@ -86,5 +91,23 @@ The clock tree was then built again:
         left without a clock by the tree builder, hung on its nearest leaf
    cts: 1 gates hung on their nearest leaves
 
-Global routing on this clock tree was running when this record was written,
-and no figure of it is given here.
+Global routing ended with 0 overflow at 20.02% of the resources and
+1,018,299 um of wire. On its routes, 223 endpoints miss, most of them in the
+segment control and the splitter:
+
+.. code-block:: text
+
+   unit                                 endpoints   worst_ps       tns_ps
+   u_flush_merger                               5      -28.7       -123.1
+   u_flush_merger.u_output_fifo                21      -34.3       -361.0
+   u_record_ingress.g_lane[0]                   1      -13.5        -13.5
+   u_record_ingress.g_lane[2]                   2       -8.3        -10.3
+   u_record_ingress.g_lane[3]                   9      -17.0        -93.7
+   u_record_ingress.u_front_gate               11      -21.2       -148.9
+   u_record_ingress.u_pass_gate                 4      -14.3        -49.6
+   u_record_ingress.u_segments                 54      -40.8       -830.9
+   u_record_ingress.u_splitter                110      -31.7      -1389.3
+   u_schema_ctrl                                6      -14.4        -64.9
+
+The top has not been routed in detail on these views. Its next stages are the
+detailed route and the ECO stage, which has not yet run at the top.

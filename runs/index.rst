@@ -208,11 +208,11 @@ record check holds later runs to them.
    * - 16
      - top
      - 9be4f7f, lane views of run 15
-     - clock tree
-     - -26.2
-     - -0.255
-     - -0.1
-     - not routed
+     - global route, no repair
+     - -40.8; -26.2 at the clock tree
+     - -3.08
+     - -4.8
+     - 0
      - not routed
      - 56,370, 72.1% placed
      - `16 <16_top_routed_lane_views.rst>`__

@@ -95,9 +95,10 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   from a stated origin. Sign-off's own analysis of run 07's layout with the
   new grid rebuilt reads 1.59% VDD and 1.51% VSS; the top has not been placed
   and routed with it.
-- The top has been placed and given its clock tree on the routed lane's
-  views of run 15 (-26.2 ps, TNS -0.255 ns, hold -0.1 ps, run 16), but not
-  yet routed there. Runs 13 and 14 used early views
+- The top has been placed, given its clock tree and routed globally on the
+  routed lane's views of run 15 (-40.8 ps, TNS -3.08 ns, hold -4.8 ps on the
+  global routes with no repair, 0 overflow, run 16), but not yet routed in
+  detail there. Runs 13 and 14 used early views
   (the LEF from the lane's placement and Liberty from its clock tree stage),
   whose obstructions differ from the routed LEF by up to 19 nm at the edges and
   whose insertion delay is about 11 ps longer.
