@@ -16,8 +16,9 @@ clones, run 15). The top was last routed and signed off on the lane of before
 the freeze (run 09, FAIL on setup, hold, clocks, slew, its lane obstructions
 and IR drop, all on the pending list). It is being rebuilt on the frozen lane:
 two RTL changes at its ports and resistance-aware global routing took its
-misses on the global routes from -456.6 ps to -92.5 ps before repair (run 13),
-and it has not been routed in detail since. The RTL is frozen at 317e278,
+misses on the global routes before repair from -456.6 ps (run 13) to -40.8 ps
+on the routed lane's views (run 16), and it has not been routed in detail
+since. The RTL is frozen at 317e278,
 with the two port changes after it.
 
 ## RTL freeze
@@ -54,17 +55,17 @@ same at 67d3c7d, at the freeze and after the two port changes.
 | Hold, lane, every corner | no negative slack | +9.1 ps at FF, met at every corner | run 15 |
 | Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -264.9 ps (1,602 endpoints), hold -203.5 ps at FF | run 09 |
 | Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -283.1 ps, hold -196.9 ps; FF hold -211.7 ps; TT setup -54.8 ps (per lane and port group in the record) | run 09 |
-| Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze; runs 09 and 11 (gate-level simulation passes) |
+| Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,551 synthesized, 72,937 placed after the ECO stage, at `FIELD_SLOTS` = 3 | run 15 |
-| Top size besides the lanes | planned 15,000 cells | 40,249 synthesized, 53,962 placed after the clock tree | runs 07, 09 |
+| Top size besides the lanes | planned 15,000 cells | 41,968 synthesized, 56,370 placed after the clock tree, with both port changes | run 16 |
 | SLVT share | at most 28% of cells | lane 5.7%, top 3.6%, total with four lanes 5.35%, routed | `flow/checks/slvt_share.tcl`, runs 06, 07 |
 | Lane outline | aspect 1.5, 48% starting utilization | 119.34 x 179.01 um die, aspect 1.5000, 47.78% at the floorplan | run 11, CI |
 | Lane pins and layers | all on the south edge, M1 to M6 | held by `flow/check_floorplan.tcl` on the routed lane (no signal wire above M6) | run 11 |
 | Top floorplan | lanes in a row along the north, channels at most 12 um | 515.2 x 280.8 um die, channels 9.98 to 10.03 um | run 07 |
-| Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | `flow/checks/target_checks.sh`, RTL at the freeze |
+| Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | `flow/checks/target_checks.sh`, RTL at the freeze and again with both port changes |
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
 | Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: the clk chains are 12,678 to 12,679 flops on the placed database of run 16 (floorplan check), and last shifted clean on run 09's routed netlists, where they were 4 flops apart | runs 09, 15, 16, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
-| No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze | `flow/checks/four_state.sh` |
+| No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze; passes again with both port changes | `flow/checks/four_state.sh` |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.54% VDD, 0.62% VSS; top 9.60% VDD, 7.39% VSS (1.59% and 1.51% with the new grid rebuilt on the same layout, not yet built) | runs 15, 09 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: OPEN on slack alone (26 checks pass, DRC and LVS among them); top: FAIL on slack, clocks, electrical, macros, IR drop and levels (24 checks pass), all in `signoff/pending`; figures in `runs/signoff.csv` | runs 15, 09 |
 
