@@ -76,5 +76,23 @@ the detailed routes. The clock tree stage's input hash was written by hand
 for the route settings of this change, which the clock tree stage does not
 read.
 
-Detailed routing was started on these global routes as a trial of the
-resistance-aware guides. Its result is not part of this record.
+Detailed routing on these global routes, a trial of the resistance-aware
+guides on early lane views, ended with 0 violations in 2 h 29 min at
+8 threads (19.5 GB peak), beside the placement and clock tree of run 16:
+
+.. code-block:: text
+
+   iteration          violations after it
+   0                  15,158
+   1                   3,708
+   2                   2,872
+   3                     224
+   4                      71
+   5 (guides tiles)       10
+   6, 7                    2
+   8 (stubborn tiles)      0
+   route: 0 violations after detailed routing
+
+No extraction, ECO stage or sign-off has read this layout. Its lane views are
+the early ones, so the top must be routed again on the views of run 15
+(run 16).

@@ -186,12 +186,12 @@ record check holds later runs to them.
    * - 14
      - top
      - 9be4f7f, early lane views
-     - global route (detailed route started)
+     - detailed route (trial), not extracted
      - -33.7 on the global routes before repair; -18.3 at the clock tree
      - -3.02
      - -7.6
      - 0
-     - not routed
+     - 0
      - 55,014, 72.1% placed
      - `14 <14_top_splitter_input.rst>`__
    * - 15
