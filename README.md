@@ -79,8 +79,9 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   to -33.7 ps setup and -7.6 ps hold on its global routes before repair
   (run 14). The repair on those routes stops with GRT-0183 in this OpenROAD
   build, so the top now goes unrepaired to detailed routing and the ECO
-  stage repairs it. No detailed route of the top has finished on the frozen
-  lane, and whether the ECO stage's incremental router works at the top is
+  stage repairs it. A trial detailed route on early lane views ended with
+  0 violations in 2 h 29 min (run 14), but no extraction or ECO stage has run
+  on it, and whether the ECO stage's incremental router works at the top is
   not known.
 - The top's input port paths lose about 110 ps to the derates on its clock
   latency of about 700 ps, since the input delay's reference register and
