@@ -93,6 +93,23 @@ guides on early lane views, ended with 0 violations in 2 h 29 min at
    8 (stubborn tiles)      0
    route: 0 violations after detailed routing
 
-No extraction, ECO stage or sign-off has read this layout. Its lane views are
-the early ones, so the top must be routed again on the views of run 15
-(run 16).
+The ECO script (``flow/scripts/eco.tcl``, one round) was then run on this
+layout by hand, outside make, as a trial of the stage at the top. Its
+extraction gave the first figures of a routed top on the frozen lane, and its
+repair on incremental global routes went through without GRT-0228:
+
+.. code-block:: text
+
+   eco: before ss wns_ps -52.5 tns_ps -2275.1 worst_hold_ps -18.0
+   eco: before ff wns_ps 156.0 tns_ps 0.0 worst_hold_ps -14.8
+   eco: 54867 cells held in place, 60844 cells before repair, 61550 after
+   eco: 1542 nets new or changed, 836 wires destroyed
+   eco: after ss wns_ps 0.1 tns_ps 0.0 worst_hold_ps 9.1
+   eco: after ff wns_ps 160.4 tns_ps 0.0 worst_hold_ps 5.0
+   eco: detailed routing, attempt 1
+
+The "after" figures time the changed nets on their global routes. The
+detailed routing of the changed nets was still running when the session
+ended, so neither its violations nor an extraction after it are known, and
+no sign-off has read this layout. Its lane views are the early ones, so the
+top must be routed again on the views of run 15 (run 16).

@@ -80,9 +80,11 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   (run 14). The repair on those routes stops with GRT-0183 in this OpenROAD
   build, so the top now goes unrepaired to detailed routing and the ECO
   stage repairs it. A trial detailed route on early lane views ended with
-  0 violations in 2 h 29 min (run 14), but no extraction or ECO stage has run
-  on it, and whether the ECO stage's incremental router works at the top is
-  not known.
+  0 violations in 2 h 29 min (run 14) and read -52.5 ps setup and -14.8 ps
+  hold after extraction. A trial of the ECO stage on it repaired to +0.1 ps
+  and +5.0 ps on incremental global routes, without GRT-0228, but its
+  detailed routing did not finish in the session and no sign-off has read
+  the layout.
 - The top's input port paths lose about 110 ps to the derates on its clock
   latency of about 700 ps, since the input delay's reference register and
   the capture register share no clock path. On the early views the worst
