@@ -25,6 +25,6 @@ ieper_dec,max_delays_ns,0.943
 ieper_dec,period_ns,0.943
 ieper_dec,power_mw,353.892
 ieper_dec,setup_slack_ns,-0.264939
-ieper_dec,synth_cells,40249
+ieper_dec,synth_cells,41968
 ieper_dec,timed_endpoints,45771
 ieper_dec,wire_length_um,957804
