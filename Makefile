@@ -22,7 +22,7 @@ ROUTE_CONFIG := $(CONFIG) flow/config/$(LEVEL)_route.tcl $(KIT) $(SDC_FILES) flo
 CTS_INPUTS := $(BUILD)/4_place.odb $(ROUTE_CONFIG) flow/scripts/cts.tcl flow/scripts/clock_gate_split.tcl flow/scripts/clock_report.tcl flow/scripts/lane_branch.tcl
 GRT_INPUTS := $(BUILD)/5_cts.odb $(ROUTE_CONFIG) flow/scripts/global_route.tcl
 DRT_INPUTS := $(BUILD)/5_1_grt.odb $(ROUTE_CONFIG) flow/scripts/detail_route.tcl flow/scripts/refresh_blocks.tcl
-ECO_INPUTS := $(BUILD)/5_2_route.odb $(ROUTE_CONFIG) flow/scripts/eco.tcl flow/scripts/keep_references.tcl
+ECO_INPUTS := $(BUILD)/5_2_route.odb $(ROUTE_CONFIG) flow/config/$(LEVEL)_eco.tcl flow/scripts/eco.tcl flow/scripts/keep_references.tcl
 FINAL_INPUTS := $(BUILD)/5_3_eco.odb $(ROUTE_CONFIG) flow/scripts/final.tcl
 GDS_INPUTS := $(BUILD)/6_final.odb flow/scripts/gds.sh
 
@@ -97,9 +97,11 @@ grt: cts
 route: grt
 	$(call stage,5_2_route,$(OPENROAD) flow/scripts/detail_route.tcl,$(BUILD)/5_2_route.odb,$(DRT_INPUTS))
 
-# The ECO stage runs in rounds, each on the layout of the one before
-ECO_ROUNDS := 1
-ECO_COMMAND := sh -c 'for round in $$(seq $(ECO_ROUNDS)); do env ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/scripts/eco.tcl || exit 1; done'
+# The ECO stage runs in rounds, each on the layout of the one before; the
+# level's ECO settings give their number
+ECO_COMMAND := sh -c 'rounds=$$(sed -n "s/^set eco_rounds \([0-9][0-9]*\)$$/\1/p" flow/config/$(LEVEL)_eco.tcl); \
+	if [ -z "$$rounds" ]; then echo "eco: no round count in flow/config/$(LEVEL)_eco.tcl"; exit 1; fi; \
+	for round in $$(seq $$rounds); do env ECO_ROUND=$$round $(OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 eco: route
 	$(call stage,5_3_eco,$(ECO_COMMAND),$(BUILD)/5_3_eco.odb,$(ECO_INPUTS))
 	@cat $(BUILD)/reports/5_3_eco_summary.txt

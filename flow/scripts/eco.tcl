@@ -3,6 +3,7 @@
 source flow/scripts/kit.tcl
 source flow/config/$::env(LEVEL).tcl
 source flow/config/$::env(LEVEL)_route.tcl
+source flow/config/$::env(LEVEL)_eco.tcl
 set build build/$::env(LEVEL)
 set reports $build/reports
 
@@ -12,10 +13,11 @@ set reports $build/reports
 # first round repairs at no margin. A later round repairs with a margin of
 # its own, since what it repairs are misses of a few picoseconds that the
 # earlier round's new detailed routes left, and its own routes move the
-# figures as much again: round 1 on the lane ended at -5.6 ps. The Makefile
-# runs one round until a second has been seen to converge.
+# figures as much again: round 1 on the lane ended at -5.6 ps. The level's
+# ECO settings give the number of rounds, and the Makefile runs each in a
+# session of its own with ECO_ROUND set.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set rounds $eco_rounds
 set setup_margins {0 10}
 if {$round < 1 || $round > $rounds} {
   error "eco: round $round of $rounds"
