@@ -180,8 +180,6 @@ set pins_before [net_pins $block]
 
 # Repair setup, then hold with margin, on incremental global routes
 # Changed nets are timed on their global routes, every other net on the SPEF.
-# scan_en is released for repair_design, as at the earlier stages, so that the
-# test enables of the clock gates get their buffers too.
 # A later round reads a layout whose routing guides the earlier round left
 # stale on some nets: the repair of round 2 on run 11's lane stopped with
 # RSZ-0074 (a guide reaching 1 of a net's pins). The guides of every net are
@@ -190,9 +188,63 @@ if {$round > 1} {
   global_route -congestion_iterations 100 -verbose
 }
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+
+# Split tie cells whose nets miss their slew limit
+# A tie cell's net is constant, so repair_design passes over it. At the top,
+# one TIELO reached 25 loads across the die at 1.14 ns (sign-off's electrical
+# check on run 17's routed layout, 0.32 ns allowed). Each tie master that
+# drives such a net gets a tie cell of its own next to every load.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -verbose
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^Pin (\S+) [v^] \(corner} $line -> pin] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  if {[regexp -all {\(VIOLATED\)} $text] > 0 && [llength $pins] == 0} {
+    error "eco: slew violations reported, but no pin line read"
+  }
+  return $pins
+}
+set tie_ports {}
+foreach pin [slew_violators] {
+  set iterm [$block findITerm [string map {\\ {}} $pin]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    set master [[$driver getInst] getMaster]
+    if {[$driver isOutputSignal] && [string match TIE* [$master getName]]} {
+      set cell [$master getName]
+      set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+      set port $library/$cell/[[$driver getMTerm] getName]
+      if {$port ni $tie_ports} {
+        lappend tie_ports $port
+      }
+    }
+  }
+}
+foreach port $tie_ports {
+  puts "eco: tie port $port drives a net over its slew limit, splitting"
+  repair_tie_fanout -separation 1.0 $port
+}
+
+# Repair slew, capacitance and long wires
+# Both test inputs are released, since case analysis holds them constant and
+# repair_design passes over constant nets: scan_en, as at the earlier stages,
+# so that the test enables of the clock gates get their buffers, and the top's
+# test_mode, whose inverter drove its loads at 0.56 ns in run 17.
+set released [get_ports -quiet {scan_en test_mode}]
+foreach port $released {
+  unset_case_analysis $port
+}
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+foreach port $released {
+  set_case_analysis 0 $port
+}
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 keep_references 0
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
