@@ -1,5 +1,5 @@
 # Lane timing ECO rounds
-# Round 1 repairs at no margin; round 2 repairs what round 1's own detailed
-# routes moved, with the setup margin that eco.tcl gives it. Run 15 ended
-# round 1 at -5.6 ps at SS after extraction (+0.2 ps on its global routes).
-set eco_rounds 2
+# One round. A second (10 ps setup margin, for the -5.6 ps that round 1 left
+# after extraction in run 15) stopped in its repair with RSZ-0074 in run 18,
+# so the lane's ECO stays at one round until that is solved.
+set eco_rounds 1

@@ -183,7 +183,9 @@ set pins_before [net_pins $block]
 # A later round reads a layout whose routing guides the earlier round left
 # stale on some nets: the repair of round 2 on run 11's lane stopped with
 # RSZ-0074 (a guide reaching 1 of a net's pins). The guides of every net are
-# built again first; the detailed wires stay as they are.
+# built again first; the detailed wires stay as they are. This did not cure
+# it: run 18's round 2 on run 15's lane stopped with RSZ-0074 on the first
+# setup move, on window_start[2]'s net, with and without buffering.
 if {$round > 1} {
   global_route -congestion_iterations 100 -verbose
 }
