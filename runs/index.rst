@@ -216,3 +216,25 @@ record check holds later runs to them.
      - not routed
      - 56,370, 72.1% placed
      - `16 <16_top_routed_lane_views.rst>`__
+   * - 17
+     - top
+     - 9be4f7f, lane views of run 15
+     - routed in detail; ECO stopped (out of memory); ``signoff run`` on the unrepaired routes
+     - -87.1
+     - -6.45
+     - -12.0
+     - 0
+     - 0 (drc 0)
+     - 56,370, 72.7% placed
+     - `17 <17_top_route_frozen_lane.rst>`__
+   * - 18
+     - lane
+     - 317e278 (freeze), scripts d56036a
+     - ECO round 2 on run 15, stopped (RSZ-0074)
+     - -5.6
+     - -0.045
+     - +9.1
+     - 0
+     - 0
+     - 72,937 placed
+     - `18 <18_lane_eco_round2.rst>`__

@@ -8,18 +8,17 @@ value to 64 bits, and sends full chunks of eight values out on a 512-bit
 AXI4-Stream. It is built in ASAP7 at 1.06 GHz (943 ps). One hardened lane
 (`dec_lane`) fills all four seats of the top (`ieper_dec`).
 
-<img src="runs/img/ieper_dec_route.png" width="480" alt="Routed top: four lanes along the north edge over the strip of ingress buffers and the merger">
+<img src="runs/img/ieper_dec_route_run17.png" width="480" alt="Routed top: four lanes along the north edge over the strip of ingress buffers and the merger">
 
 **Status: not signed off.** The lane is routed, streamed to GDS and through
 a whole `signoff run`, which reads OPEN on setup alone (-5.6 ps at 16 row gate
-clones, run 15). The top was last routed and signed off on the lane of before
-the freeze (run 09, FAIL on setup, hold, clocks, slew, its lane obstructions
-and IR drop, all on the pending list). It is being rebuilt on the frozen lane:
-two RTL changes at its ports and resistance-aware global routing took its
-misses on the global routes before repair from -456.6 ps (run 13) to -40.8 ps
-on the routed lane's views (run 16), and it has not been routed in detail
-since. The RTL is frozen at 317e278,
-with the two port changes after it.
+clones, run 15). The top is routed in detail on the routed lane's views with
+0 violations (run 17). Its ECO stage, which repairs the detailed routes, has
+not yet finished at the top, and a whole `signoff run` on the routes before
+it reads FAIL only on items of the pending list and on two rows that are no
+longer needed (macros and IR drop now pass): setup -87.1 ps, hold -12.0 ps,
+port register skew, slew on constant nets, and the lane's level. The RTL is
+frozen at 317e278, with the two port changes after it.
 
 ## RTL freeze
 
@@ -45,16 +44,16 @@ figures are unchanged. The lane is not affected.
 
 Figures name the run that made them; the run records are in [runs/](runs/index.rst).
 The lane layout of run 15 comes from the frozen RTL (317e278). The top layout
-of runs 07 and 09 comes from 67d3c7d and holds the lane of run 06, whose
-outline (118.80 x 178.20 um) the freeze changed. The bench figures are the
+of run 17 comes from 9be4f7f (the freeze with both port changes) and holds
+run 15's lane; run 09's came from 67d3c7d with the lane of run 06. The bench figures are the
 same at 67d3c7d, at the freeze and after the two port changes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS -5.6 ps, TNS -0.045 ns (16 of 21,454 endpoints, row gate clones) after one ECO round, in sign-off | run 15 |
 | Hold, lane, every corner | no negative slack | +9.1 ps at FF, met at every corner | run 15 |
-| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -264.9 ps (1,602 endpoints), hold -203.5 ps at FF | run 09 |
-| Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -283.1 ps, hold -196.9 ps; FF hold -211.7 ps; TT setup -54.8 ps (per lane and port group in the record) | run 09 |
+| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -87.1 ps (246 of 23,472 endpoints), hold -12.0 ps at FF, in sign-off on the routes before the ECO stage; the ECO repair read +0.1 ps and +5.0 ps on global routes, not yet routed | run 17 |
+| Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -283.1 ps, hold -196.9 ps; FF hold -211.7 ps; TT setup -54.8 ps (per lane and port group in the record); not run on run 17, whose lane views and top differ | run 09 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,551 synthesized, 72,937 placed after the ECO stage, at `FIELD_SLOTS` = 3 | run 15 |
 | Top size besides the lanes | planned 15,000 cells | 41,968 synthesized, 56,370 placed after the clock tree, with both port changes | run 16 |
@@ -66,50 +65,44 @@ same at 67d3c7d, at the freeze and after the two port changes.
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
 | Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: the clk chains are 12,678 to 12,679 flops on the placed database of run 16 (floorplan check), and last shifted clean on run 09's routed netlists, where they were 4 flops apart | runs 09, 15, 16, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
 | No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze; passes again with both port changes | `flow/checks/four_state.sh` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.54% VDD, 0.62% VSS; top 9.60% VDD, 7.39% VSS (1.59% and 1.51% with the new grid rebuilt on the same layout, not yet built) | runs 15, 09 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: OPEN on slack alone (26 checks pass, DRC and LVS among them); top: FAIL on slack, clocks, electrical, macros, IR drop and levels (24 checks pass), all in `signoff/pending`; figures in `runs/signoff.csv` | runs 15, 09 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.54% VDD, 0.62% VSS; top 1.16% VDD, 1.22% VSS | runs 15, 17 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: OPEN on slack alone (26 checks pass, DRC and LVS among them); top, on the routes before the ECO stage: FAIL, open on slack, clocks, electrical and levels (all in `signoff/pending`), failed on the macros and IR rows, whose checks now pass and whose rows are removed, and on the record (no `--record` on a layout the flow does not make); 23 checks pass, DRC and LVS among them; `runs/signoff.csv` holds run 15's lane and run 09's top, with the top's function figures renewed on the port-change RTL | runs 15, 17 |
 
 ## What is open
 
 Every item that signoff fails stands in `signoff/pending` with its figure.
 
-- The top's timing after routing. Runs 07, 10 and 13 lost 200 to 430 ps
-  between the clock tree and the global routes with the router's default
-  layer assignment. Resistance-aware assignment holds the top's netlist with both port changes
-  to -33.7 ps setup and -7.6 ps hold on its global routes before repair
-  (run 14). The repair on those routes stops with GRT-0183 in this OpenROAD
-  build, so the top now goes unrepaired to detailed routing and the ECO
-  stage repairs it. A trial detailed route on early lane views ended with
-  0 violations in 2 h 29 min (run 14) and read -52.5 ps setup and -14.8 ps
-  hold after extraction. A trial of the ECO stage on it repaired to +0.1 ps
-  and +5.0 ps on incremental global routes, without GRT-0228, but its
-  detailed routing did not finish in the session and no sign-off has read
-  the layout.
+- The top's timing after routing. Resistance-aware layer assignment holds
+  the top to -40.8 ps on its global routes before repair (run 16); the repair
+  on those routes stops with GRT-0183 in this OpenROAD build, so the top goes
+  unrepaired to detailed routing and the ECO stage repairs it. Detailed
+  routing ends with 0 violations in 2 h 29 min and reads -87.1 ps setup and
+  -12.0 ps hold after extraction (run 17). The ECO stage's repair reaches
+  +0.1 ps and +5.0 ps on incremental global routes, but its detailed routing
+  reworks most of the die (19,030 violations after its first iteration) and
+  its first run at the top was stopped by the out-of-memory killer beside
+  other jobs. It has not yet finished at the top, so no repaired top layout
+  has been signed off.
+- The top's port registers are not clocked within 47.2 ps of their mean:
+  208 of 1,606 are outside the band at SS, from 32 output bank flops under
+  one gate clone at 778 ps to the splitter's input buffer at 599 ps (mean
+  649 ps, run 17). The clock tree stage does not yet balance port registers
+  to a band.
 - The top's input port paths lose about 110 ps to the derates on its clock
   latency of about 700 ps, since the input delay's reference register and
-  the capture register share no clock path. On the early views the worst
-  path was the splitter's valid-end encoder from `s_axis_tkeep` (-18.3 ps at
-  the clock tree, run 14), and on the routed lane's views it is the
-  `s_axis_tready` buffer tree into the input buffer's write enables
-  (-26.2 ps, run 16). Clocking the input port registers later, within the
-  47 ps that sign-off allows around the mean, has not been built.
-- The top's IR drop: the schema store hung on one M5 strap a rail and the
-  die's south-west corner was far from a VDD bump. The grid script now straps
-  the store, the strip and the lanes more densely and starts the bump array
-  from a stated origin. Sign-off's own analysis of run 07's layout with the
-  new grid rebuilt reads 1.59% VDD and 1.51% VSS; the top has not been placed
-  and routed with it.
-- The top has been placed, given its clock tree and routed globally on the
-  routed lane's views of run 15 (-40.8 ps, TNS -3.08 ns, hold -4.8 ps on the
-  global routes with no repair, 0 overflow, run 16), but not yet routed in
-  detail there. Runs 13 and 14 used early views
-  (the LEF from the lane's placement and Liberty from its clock tree stage),
-  whose obstructions differ from the routed LEF by up to 19 nm at the edges and
-  whose insertion delay is about 11 ps longer.
+  the capture register share no clock path. On the routed lane's views the
+  worst was the `s_axis_tready` buffer tree into the input buffer's write
+  enables (-26.2 ps at the clock tree, run 16).
+- Slew on the top's constant nets: one TIELO cell drove 25 loads across the
+  die at 1.14 ns and the `test_mode` inverter its loads at 0.56 ns (run 17,
+  0.32 ns allowed), since `repair_design` passes over nets that case analysis
+  holds. The ECO stage now splits such tie cells and releases `test_mode`
+  while it repairs; both were tried on run 17's database, and neither has
+  been through a finished ECO run.
 - Timing in the lane: after one ECO round the row gate's clones miss by
   5.6 ps from `verdict_start` (run 15), whose path starts with three buffers
-  in a row. A second ECO round with a 10 ps margin is in `eco.tcl` but has
-  not yet finished on the lane.
+  in a row. A second round with a 10 ps margin stops in its repair with
+  RSZ-0074 on its first move (run 18), so the lane's ECO stays at one round.
 - The top's clock tree is delayed at its root by about 180 to 255 ps so that
   the farthest lane, 535 um of repeated wire from the west clock port, can
   meet it (R20). The top's registers are then clocked most of a period late,
@@ -118,7 +111,9 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   takes about 3.5 h to its views (detailed routing 1 h 46 min and the ECO
   round 51 min at 8 threads, run 15) and its sign-off about 25 minutes, the
   top's placement and clock tree about 50 minutes, its detailed routing
-  about 2.5 h, and the top's sign-off run about two hours, most of it in DRC.
+  about 2.5 h, its ECO stage more than 70 minutes (stopped in its second
+  routing iteration), and the top's sign-off run about
+  70 minutes, most of it in DRC (run 17).
 - The lane synthesizes to about 2.4 times its planned cell count, and the top
   besides the lanes to about 2.7 times its plan (R18).
 - Mutant survivors within the bars, at the freeze: in the lane's check, 10
