@@ -135,6 +135,12 @@ compared against the figures of run 09 (no ``--record`` was given).
   port registers to a band; this is the next change to the clock tree
   script. Clock pin slew is over 60 ps at 8 pins at TT.
 
+The project's scan shift simulation (``flow/checks/scan_shift.py``, Verilator)
+ran on this layout's netlist with run 15's lane netlist in its four seats:
+4 ``clk`` chains of 12,678 to 12,679 flops (2,490 to 2,494 of them in the
+top) and one ``reg_clk`` chain of 77 flops shifted with 0 misses (727 s).
+The flat timing, SLVT share and four-state checks were not run on it.
+
 Lane round 2
 ------------
 

@@ -60,10 +60,10 @@ same at 67d3c7d, at the freeze and after the two port changes.
 | SLVT share | at most 28% of cells | lane 5.7%, top 3.6%, total with four lanes 5.35%, routed | `flow/checks/slvt_share.tcl`, runs 06, 07 |
 | Lane outline | aspect 1.5, 48% starting utilization | 119.34 x 179.01 um die, aspect 1.5000, 47.78% at the floorplan | run 11, CI |
 | Lane pins and layers | all on the south edge, M1 to M6 | held by `flow/check_floorplan.tcl` on the routed lane (no signal wire above M6) | run 11 |
-| Top floorplan | lanes in a row along the north, channels at most 12 um | 515.2 x 280.8 um die, channels 9.98 to 10.03 um | run 07 |
+| Top floorplan | lanes in a row along the north, channels at most 12 um | 517.37 x 282.96 um die, channels 9.98 to 10.02 um (floorplan report) | runs 16, 17 |
 | Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | `flow/checks/target_checks.sh`, RTL at the freeze and again with both port changes |
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
-| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: the clk chains are 12,678 to 12,679 flops on the placed database of run 16 (floorplan check), and last shifted clean on run 09's routed netlists, where they were 4 flops apart | runs 09, 15, 16, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
+| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 17's routed netlists (0 misses) | runs 15, 17, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
 | No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze; passes again with both port changes | `flow/checks/four_state.sh` |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.54% VDD, 0.62% VSS; top 1.16% VDD, 1.22% VSS | runs 15, 17 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: OPEN on slack alone (26 checks pass, DRC and LVS among them); top, on the routes before the ECO stage: FAIL, open on slack, clocks, electrical and levels (all in `signoff/pending`), failed on the macros and IR rows, whose checks now pass and whose rows are removed, and on the record (no `--record` on a layout the flow does not make); 23 checks pass, DRC and LVS among them; `runs/signoff.csv` holds run 15's lane and run 09's top, with the top's function figures renewed on the port-change RTL | runs 15, 17 |
