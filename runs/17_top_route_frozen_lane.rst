@@ -78,8 +78,33 @@ The kernel's out-of-memory killer stopped the run four minutes into the
 second iteration (22.3 GB resident), after an OpenROAD session that tried the
 tie repair below on the same machine was started beside it while the
 sign-off run below held about 10 GB. No ECO
-database was written. The ECO stage was started again after the tie and
-``test_mode`` changes below; at the time of this record it had not finished.
+database was written.
+
+The ECO stage ran again by ``make eco`` with the scripts of b4ebefa (the tie
+split and the release of ``test_mode`` below), with nothing heavy beside it.
+It split the TIELO into 25, inserted 288 buffers in 394 nets in its
+``repair_design``, and repaired to the same +0.1 ps and +5.0 ps on
+incremental global routes (1,773 nets new or changed, 758 cells added, 1,014
+wires destroyed). Its detailed routing stopped on DRT-1231 at the same two
+scan enable pins, and the third attempt did not converge:
+
+.. code-block:: text
+
+   iteration   0      1      2      3      4      5 ... 64
+   violations  19,272 5,967  5,682  5,247  5,161  5,159 ... 5,159
+
+   3,379 Short, 1,237 Lef58EolKeepOut, 273 Metal Spacing,
+   134 Lef58SpacingEndOfLine, 120 Lef58CutSpacingTable, 16 Cut Short;
+   M2 1,679, M4 1,314, M3 997, M5 509, M6 390
+
+The stage stopped with its error after writing
+``5_3_eco_violations.odb``; there is no ECO database. The markers lie over
+the whole strip south of the lanes, and most densely in the 20 um square at
+the die's south-west corner (412), among the port nets (``s_axis_tkeep``,
+``reg_*``, ``test_mode``). This run did not find which of its changes the
+router could not place. An ECO that keeps every cell's footprint (threshold
+swaps and same-size cells, ``repair_timing -match_cell_footprint``, with few
+hold buffers) would leave the routes in place, and is the next trial.
 
 Sign-off of the routed layout before the ECO stage
 --------------------------------------------------

@@ -219,7 +219,7 @@ record check holds later runs to them.
    * - 17
      - top
      - 9be4f7f, lane views of run 15
-     - routed in detail; ECO stopped (out of memory); ``signoff run`` on the unrepaired routes
+     - routed in detail; ECO stopped (out of memory, then 5,159 routing violations); ``signoff run`` on the unrepaired routes
      - -87.1
      - -6.45
      - -12.0

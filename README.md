@@ -13,11 +13,13 @@ AXI4-Stream. It is built in ASAP7 at 1.06 GHz (943 ps). One hardened lane
 **Status: not signed off.** The lane is routed, streamed to GDS and through
 a whole `signoff run`, which reads OPEN on setup alone (-5.6 ps at 16 row gate
 clones, run 15). The top is routed in detail on the routed lane's views with
-0 violations (run 17). Its ECO stage, which repairs the detailed routes, has
-not yet finished at the top, and a whole `signoff run` on the routes before
-it reads FAIL only on items of the pending list and on two rows that are no
-longer needed (macros and IR drop now pass): setup -87.1 ps, hold -12.0 ps,
-port register skew, slew on constant nets, and the lane's level. The RTL is
+0 violations (run 17). Its ECO stage, which repairs the detailed routes,
+ended there with 5,159 routing violations, so no repaired top layout exists.
+A whole `signoff run` on the routes before it reads FAIL on the items of the
+pending list (setup -87.1 ps, hold -12.0 ps, port register skew, slew on
+constant nets, and the lane's level), on two rows that are no longer needed
+(macros and IR drop now pass; the rows are removed), and on the record, which
+was not renewed for a layout that the flow does not make. The RTL is
 frozen at 317e278, with the two port changes after it.
 
 ## RTL freeze
@@ -52,7 +54,7 @@ same at 67d3c7d, at the freeze and after the two port changes.
 |---|---|---|---|
 | Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS -5.6 ps, TNS -0.045 ns (16 of 21,454 endpoints, row gate clones) after one ECO round, in sign-off | run 15 |
 | Hold, lane, every corner | no negative slack | +9.1 ps at FF, met at every corner | run 15 |
-| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -87.1 ps (246 of 23,472 endpoints), hold -12.0 ps at FF, in sign-off on the routes before the ECO stage; the ECO repair read +0.1 ps and +5.0 ps on global routes, not yet routed | run 17 |
+| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -87.1 ps (246 of 23,472 endpoints), hold -12.0 ps at FF, in sign-off on the routes before the ECO stage; the ECO repair read +0.1 ps and +5.0 ps on global routes, and its detailed routing ended with 5,159 violations | run 17 |
 | Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -283.1 ps, hold -196.9 ps; FF hold -211.7 ps; TT setup -54.8 ps (per lane and port group in the record); not run on run 17, whose lane views and top differ | run 09 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,551 synthesized, 72,937 placed after the ECO stage, at `FIELD_SLOTS` = 3 | run 15 |
@@ -79,10 +81,13 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   routing ends with 0 violations in 2 h 29 min and reads -87.1 ps setup and
   -12.0 ps hold after extraction (run 17). The ECO stage's repair reaches
   +0.1 ps and +5.0 ps on incremental global routes, but its detailed routing
-  reworks most of the die (19,030 violations after its first iteration) and
-  its first run at the top was stopped by the out-of-memory killer beside
-  other jobs. It has not yet finished at the top, so no repaired top layout
-  has been signed off.
+  reworks most of the die (19,272 violations after its first iteration) and
+  did not converge: 5,159 violations, unchanged from the sixth iteration to
+  the 64th, most of them shorts, over the strip and densest at the die's
+  south-west corner among the port nets (run 17; its first run there was
+  stopped by the out-of-memory killer beside other jobs). No repaired top
+  layout exists, so none has been signed off. An ECO that keeps every
+  cell's footprint, and so the routes, is the next trial.
 - The top's port registers are not clocked within 47.2 ps of their mean:
   208 of 1,606 are outside the band at SS, from 32 output bank flops under
   one gate clone at 778 ps to the splitter's input buffer at 599 ps (mean
@@ -111,8 +116,8 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   takes about 3.5 h to its views (detailed routing 1 h 46 min and the ECO
   round 51 min at 8 threads, run 15) and its sign-off about 25 minutes, the
   top's placement and clock tree about 50 minutes, its detailed routing
-  about 2.5 h, its ECO stage more than 70 minutes (stopped in its second
-  routing iteration), and the top's sign-off run about
+  about 2.5 h, its ECO stage about 2 h (to 64 routing iterations, run 17),
+  and the top's sign-off run about
   70 minutes, most of it in DRC (run 17).
 - The lane synthesizes to about 2.4 times its planned cell count, and the top
   besides the lanes to about 2.7 times its plan (R18).
