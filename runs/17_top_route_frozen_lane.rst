@@ -106,6 +106,15 @@ router could not place. An ECO that keeps every cell's footprint (threshold
 swaps and same-size cells, ``repair_timing -match_cell_footprint``, with few
 hold buffers) would leave the routes in place, and is the next trial.
 
+A first such trial ran on this database with a copy of ``eco.tcl`` outside
+the repository (setup repair only, with ``-match_cell_footprint
+-skip_buffering -skip_gate_cloning -skip_pin_swap``, no ``repair_design``,
+no hold repair, stopped after the global route). It crashed with signal 11
+on its first pass, in the buffer removal move
+(``rsz::UnbufferMove`` through ``estimateSlewsAfterBufferRemoval`` to
+``stitchTrees``), on the global route trees of the routed design, like the
+lane's RSZ-0074 in run 18.
+
 Sign-off of the routed layout before the ECO stage
 --------------------------------------------------
 
