@@ -113,7 +113,12 @@ no hold repair, stopped after the global route). It crashed with signal 11
 on its first pass, in the buffer removal move
 (``rsz::UnbufferMove`` through ``estimateSlewsAfterBufferRemoval`` to
 ``stitchTrees``), on the global route trees of the routed design, like the
-lane's RSZ-0074 in run 18.
+lane's RSZ-0074 in run 18. Run again with ``-skip_buffer_removal`` as well,
+it resized 331 cells (277 threshold swaps, 54 larger) and read -31.4 ps
+setup and TNS -0.08 ns at SS, from -87.1 ps and -6.45 ns, with the changed
+nets on global routes; it reported 259 nets changed, 0 wires destroyed and
+289 cells moved by legalization, which this run did not explain. No
+database was written and no detailed routing ran.
 
 Sign-off of the routed layout before the ECO stage
 --------------------------------------------------

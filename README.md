@@ -86,8 +86,9 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   the 64th, most of them shorts, over the strip and densest at the die's
   south-west corner among the port nets (run 17; its first run there was
   stopped by the out-of-memory killer beside other jobs). No repaired top
-  layout exists, so none has been signed off. An ECO that keeps every
-  cell's footprint, and so the routes, is the next trial.
+  layout exists, so none has been signed off. A setup repair by threshold
+  swaps and sizing alone, with no buffers, read -31.4 ps (TNS -0.08 ns) on
+  the same layout before detailed routing (trial in run 17's record).
 - The top's port registers are not clocked within 47.2 ps of their mean:
   208 of 1,606 are outside the band at SS, from 32 output bank flops under
   one gate clone at 778 ps to the splitter's input buffer at 599 ps (mean
