@@ -4,6 +4,24 @@ source flow/scripts/kit.tcl
 source flow/config/$::env(LEVEL).tcl
 source flow/config/$::env(LEVEL)_route.tcl
 source flow/config/$::env(LEVEL)_eco.tcl
+
+# ECO settings that a level may leave out
+# A level's ECO settings file may set the options of the setup repair, the
+# hold margin, whether repair_design runs, the padding and cell locking of
+# the legalization, and the clock tree ECO. What it leaves out keeps the
+# stage as it was when the lane of run 15 was made.
+if {![info exists eco_setup_options]} {
+  set eco_setup_options {}
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
+if {![info exists eco_repair_design]} {
+  set eco_repair_design 1
+}
+if {![info exists eco_keep_same_width]} {
+  set eco_keep_same_width 0
+}
 set build build/$::env(LEVEL)
 set reports $build/reports
 
@@ -178,6 +196,11 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 
+# Move far clock sinks to their nearest leaf
+if {[info exists eco_clock_sink_max_um]} {
+  source flow/scripts/clock_eco.tcl
+}
+
 # Repair setup, then hold with margin, on incremental global routes
 # Changed nets are timed on their global routes, every other net on the SPEF.
 # A later round reads a layout whose routing guides the earlier round left
@@ -243,28 +266,56 @@ set released [get_ports -quiet {scan_en test_mode}]
 foreach port $released {
   unset_case_analysis $port
 }
-repair_design
+if {$eco_repair_design} {
+  repair_design
+} else {
+  puts "eco: repair_design left out by the level's ECO settings"
+}
 foreach port $released {
   set_case_analysis 0 $port
 }
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization {*}$eco_setup_options
 keep_references 0
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
 keep_references 1
 
 # Legalize only new and resized cells
+# With eco_keep_same_width, a cell resized to a master of its own width (a
+# threshold voltage swap) is held in place too, and the level's ECO padding
+# applies: in the top's ECO trial on run 17, 289 such cells moved with the
+# placement padding and took their nets' wires with them.
+proc master_width {name} {
+  return [[[ord::get_db] findMaster $name] getWidth]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} {
     continue
   }
-  if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters $name] eq $master ||
+      ($eco_keep_same_width && [master_width [dict get $masters $name]] == [master_width $master])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+if {[info exists eco_place_padding]} {
+  set_placement_padding -global -left $eco_place_padding -right $eco_place_padding
+}
+set places_before {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [$inst getLocation]
+}
 detailed_placement
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "eco: $moved cells moved by legalization"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
