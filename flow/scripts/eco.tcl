@@ -22,6 +22,12 @@ if {![info exists eco_repair_design]} {
 if {![info exists eco_keep_same_width]} {
   set eco_keep_same_width 0
 }
+if {![info exists eco_reroute]} {
+  set eco_reroute changed
+}
+if {![info exists eco_threads]} {
+  set eco_threads 8
+}
 set build build/$::env(LEVEL)
 set reports $build/reports
 
@@ -45,7 +51,7 @@ set input [expr {$round == 1 ? "$build/5_2_route.odb" : "$build/5_3_eco_round[ex
 set output [expr {$round == $rounds ? "$build/5_3_eco.odb" : "$build/5_3_eco_round$round.odb"}]
 set round_name [expr {$round == $rounds ? "5_3_eco" : "5_3_eco_round$round"}]
 puts "eco: round $round of $rounds, $input to $output, setup margin $setup_margin ps"
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $eco_threads}]
 set_thread_count $threads
 read_db $input
 source flow/scripts/libraries.tcl
@@ -343,6 +349,45 @@ puts "eco: [llength $changed_nets] nets new or changed, $destroyed wires destroy
 
 # Route the changed nets globally
 global_route -end_incremental -verbose -congestion_report_file $reports/${round_name}_congestion.rpt
+
+# Route every net again, where the level's ECO settings ask for it
+# The detailed router, given a routed block with a few nets to route, rips
+# up the routed nets of each region it works on, and stops with DRT-1231 on
+# pins of nets that had wires when it computed its pin access. Routing every
+# net again costs the time of the route stage but starts the router from a
+# block that it computes whole.
+if {$eco_reroute eq "all"} {
+  if {![info exists global_route_options]} {
+    set global_route_options {}
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: every net to be routed again, $cleared more wires destroyed"
+  utl::teeStringBegin
+  global_route -congestion_iterations 100 -allow_congestion -verbose {*}$global_route_options \
+    -congestion_report_file $reports/${round_name}_congestion.rpt
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+    error "eco: no overflow total in the global route report"
+  }
+  puts "eco: global route of every net, overflow $overflow"
+  if {$overflow > 0} {
+    write_db $build/${round_name}_overflow.odb
+    error "eco: global route ends with $overflow overflow, see $reports/${round_name}_congestion.rpt"
+  }
+  estimate_parasitics -global_routing
+} elseif {$eco_reroute ne "changed"} {
+  error "eco: eco_reroute is $eco_reroute, not changed or all"
+}
 
 # Report timing after repair
 # Nets that the repair changed are timed on their global routes.
