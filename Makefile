@@ -52,11 +52,15 @@ define stage
 	  echo "$(1): up to date"; \
 	else \
 	  echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
-	  rm -f $(3).hash; \
+	  rm -f $(3) $(3).hash; \
 	  start=$$(date +%s); \
 	  if ! $(2) > $(BUILD)/logs/$(1).log 2>&1; then \
 	    tail -20 $(BUILD)/logs/$(1).log; \
 	    echo "$(1): FAILED"; \
+	    exit 1; \
+	  fi; \
+	  if [ ! -f $(3) ]; then \
+	    echo "$(1): FAILED, $(3) was not written"; \
 	    exit 1; \
 	  fi; \
 	  echo "$$hash" > $(3).hash; \
