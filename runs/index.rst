@@ -238,3 +238,14 @@ record check holds later runs to them.
      - 0
      - 72,937 placed
      - `18 <18_lane_eco_round2.rst>`__
+   * - 19
+     - top
+     - 9be4f7f, lane views of run 15
+     - ECO stage on run 17's routes (clock tree ECO, full repair, every net routed again), GDS; ``signoff run --record``: FAIL
+     - -191.3
+     - -20.02
+     - -11.2
+     - 0
+     - 0 (drc 0)
+     - 57,116
+     - `19 <19_top_eco_reroute.rst>`__

@@ -15,16 +15,16 @@ dec_lane,timed_endpoints,43472
 dec_lane,wire_length_um,486641
 ieper_dec,bench_cycles,5787
 ieper_dec,bench_values_per_kcycle,7693
-ieper_dec,cell_area_um2,7654.88
-ieper_dec,core_area_um2,144394
-ieper_dec,die_area_um2,144672
+ieper_dec,cell_area_um2,8091.77
+ieper_dec,core_area_um2,146117
+ieper_dec,die_area_um2,146396
 ieper_dec,excepted_endpoints,322
 ieper_dec,exceptions,19
-ieper_dec,hold_slack_ns,-0.203531
+ieper_dec,hold_slack_ns,-0.011164
 ieper_dec,max_delays_ns,0.943
 ieper_dec,period_ns,0.943
-ieper_dec,power_mw,353.892
-ieper_dec,setup_slack_ns,-0.264939
+ieper_dec,power_mw,353.962
+ieper_dec,setup_slack_ns,-0.191313
 ieper_dec,synth_cells,41968
-ieper_dec,timed_endpoints,45771
-ieper_dec,wire_length_um,957804
+ieper_dec,timed_endpoints,48083
+ieper_dec,wire_length_um,912248

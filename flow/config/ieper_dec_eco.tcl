@@ -6,16 +6,18 @@ set eco_rounds 1
 # Routing after repair
 # Every net is routed again after the repair. With only the changed nets to
 # route, the detailed router reworks the routed nets of each region that it
-# visits and stops with DRT-1231 at pins of nets that had wires when it
-# computed its pin access (scan enable pins of untouched flops, on run 17's
-# routes): the stage's retry then starts over on the partial routes that the
-# stopped attempt left. After a full repair (758 cells added, 1,773 nets
+# visits and stops with DRT-1231 (no access point) at scan enable pins of
+# flops that the repair did not touch, on run 17's routes; the stage's retry
+# then starts over on the partial routes that the stopped attempt left. After a full repair (758 cells added, 1,773 nets
 # changed) it stopped twice so and then stuck at 5,159 violations from its
 # 5th to its 64th iteration; after a repair that kept footprints and added
-# 202 cells (498 nets changed) it stopped three times in its first
-# iteration, with 3,873 violations left behind. The route stage routes the
-# whole block with 0 violations in 2 h 29 min at 8 threads (run 17); this
-# stage routes at 14, a count of its own, so that its results repeat.
+# 202 cells (498 nets changed) it stopped twice so, and its third attempt
+# had 3,873 violations at 30% of its first iteration when it was stopped by
+# hand (run 19's record). Routed again whole at 14 threads (a count of its
+# own, so that its results repeat), the block has 0 violations in 1 h 29 min,
+# but reads -191.3 ps after extraction against -87.1 ps on the routes before
+# the repair (run 19): the whole-block global route of this stage puts less
+# wire on M6 and M7 than the route stage's does.
 set eco_reroute all
 set eco_threads 14
 

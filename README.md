@@ -8,19 +8,19 @@ value to 64 bits, and sends full chunks of eight values out on a 512-bit
 AXI4-Stream. It is built in ASAP7 at 1.06 GHz (943 ps). One hardened lane
 (`dec_lane`) fills all four seats of the top (`ieper_dec`).
 
-<img src="runs/img/ieper_dec_route_run17.png" width="480" alt="Routed top: four lanes along the north edge over the strip of ingress buffers and the merger">
+<img src="runs/img/ieper_dec_eco_run19.png" width="480" alt="Top after the ECO stage: four lanes along the north edge over the strip of ingress buffers and the merger">
 
 **Status: not signed off.** The lane is routed, streamed to GDS and through
 a whole `signoff run`, which reads OPEN on setup alone (-5.6 ps at 16 row gate
-clones, run 15). The top is routed in detail on the routed lane's views with
-0 violations (run 17). Its ECO stage, which repairs the detailed routes,
-ended there with 5,159 routing violations, so no repaired top layout exists.
-A whole `signoff run` on the routes before it reads FAIL on the items of the
-pending list (setup -87.1 ps, hold -12.0 ps, port register skew, slew on
-constant nets, and the lane's level), on two rows that are no longer needed
-(macros and IR drop now pass; the rows are removed), and on the record, which
-was not renewed for a layout that the flow does not make. The RTL is
-frozen at 317e278, with the two port changes after it.
+clones, run 15). The top goes through the whole flow to GDS on the routed
+lane's views (run 19): its ECO stage moves far clock sinks, repairs on the
+extracted routes of run 17 and routes every net again, with 0 violations. Its
+whole `signoff run --record` reads FAIL: 25 checks pass (clocks' port skew
+and slew, DRC, LVS and IR drop among them); setup (-191.3 ps, worse than the
+-87.1 ps before the ECO stage), hold (-11.2 ps), slew and the lane's level are
+open; the gate-level run on the final netlist fails from one of its random
+starts; and the clocks check fails only on a pending row that is now removed.
+The RTL is frozen at 317e278, with the two port changes after it.
 
 ## RTL freeze
 
@@ -54,57 +54,55 @@ same at 67d3c7d, at the freeze and after the two port changes.
 |---|---|---|---|
 | Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS -5.6 ps, TNS -0.045 ns (16 of 21,454 endpoints, row gate clones) after one ECO round, in sign-off | run 15 |
 | Hold, lane, every corner | no negative slack | +9.1 ps at FF, met at every corner | run 15 |
-| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -87.1 ps (246 of 23,472 endpoints), hold -12.0 ps at FF, in sign-off on the routes before the ECO stage; the ECO repair read +0.1 ps and +5.0 ps on global routes, and its detailed routing ended with 5,159 violations | run 17 |
+| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -191.3 ps (553 of 23,472 endpoints, TNS -18.6 ns), output setup -41.1 ps, hold -11.2 ps at FF, in sign-off after the ECO stage; -87.1 ps and -12.0 ps on the routes before it (run 17) | run 19 |
 | Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -283.1 ps, hold -196.9 ps; FF hold -211.7 ps; TT setup -54.8 ps (per lane and port group in the record); not run on run 17, whose lane views and top differ | run 09 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,551 synthesized, 72,937 placed after the ECO stage, at `FIELD_SLOTS` = 3 | run 15 |
-| Top size besides the lanes | planned 15,000 cells | 41,968 synthesized, 56,370 placed after the clock tree, with both port changes | run 16 |
+| Top size besides the lanes | planned 15,000 cells | 41,968 synthesized, 56,370 placed after the clock tree, 57,116 after the ECO stage, with both port changes | runs 16, 19 |
 | SLVT share | at most 28% of cells | lane 5.7%, top 3.6%, total with four lanes 5.35%, routed | `flow/checks/slvt_share.tcl`, runs 06, 07 |
 | Lane outline | aspect 1.5, 48% starting utilization | 119.34 x 179.01 um die, aspect 1.5000, 47.78% at the floorplan | run 11, CI |
 | Lane pins and layers | all on the south edge, M1 to M6 | held by `flow/check_floorplan.tcl` on the routed lane (no signal wire above M6) | run 11 |
 | Top floorplan | lanes in a row along the north, channels at most 12 um | 517.37 x 282.96 um die, channels 9.98 to 10.02 um (floorplan report) | runs 16, 17 |
 | Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | `flow/checks/target_checks.sh`, RTL at the freeze and again with both port changes |
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
-| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 17's routed netlists (0 misses) | runs 15, 17, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
+| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 19's final netlists (0 misses) | runs 15, 19, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
 | No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze; passes again with both port changes | `flow/checks/four_state.sh` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.54% VDD, 0.62% VSS; top 1.16% VDD, 1.22% VSS | runs 15, 17 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: OPEN on slack alone (26 checks pass, DRC and LVS among them); top, on the routes before the ECO stage: FAIL, open on slack, clocks, electrical and levels (all in `signoff/pending`), failed on the macros and IR rows, whose checks now pass and whose rows are removed, and on the record (no `--record` on a layout the flow does not make); 23 checks pass, DRC and LVS among them; `runs/signoff.csv` holds run 15's lane and run 09's top, with the top's function figures renewed on the port-change RTL | runs 15, 17 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.54% VDD, 0.62% VSS; top 1.57% VDD, 1.32% VSS | runs 15, 19 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: OPEN on slack alone (26 checks pass, DRC and LVS among them); top: FAIL, 25 checks pass (DRC, LVS, IR and the clocks' port skew and slew among them), open on slack, electrical and levels, failed on gatesim (one random start on the final netlist) and on the removed clocks row; `runs/signoff.csv` holds run 15's lane and run 19's top | runs 15, 19 |
 
 ## What is open
 
 Every item that signoff fails stands in `signoff/pending` with its figure.
 
-- The top's timing after routing. Resistance-aware layer assignment holds
-  the top to -40.8 ps on its global routes before repair (run 16); the repair
-  on those routes stops with GRT-0183 in this OpenROAD build, so the top goes
-  unrepaired to detailed routing and the ECO stage repairs it. Detailed
-  routing ends with 0 violations in 2 h 29 min and reads -87.1 ps setup and
-  -12.0 ps hold after extraction (run 17). The ECO stage's repair reaches
-  +0.1 ps and +5.0 ps on incremental global routes, but its detailed routing
-  reworks most of the die (19,272 violations after its first iteration) and
-  did not converge: 5,159 violations, unchanged from the sixth iteration to
-  the 64th, most of them shorts, over the strip and densest at the die's
-  south-west corner among the port nets (run 17; its first run there was
-  stopped by the out-of-memory killer beside other jobs). No repaired top
-  layout exists, so none has been signed off. A setup repair by threshold
-  swaps and sizing alone, with no buffers, read -31.4 ps (TNS -0.08 ns) on
-  the same layout before detailed routing (trial in run 17's record).
-- The top's port registers are not clocked within 47.2 ps of their mean:
-  208 of 1,606 are outside the band at SS, from 32 output bank flops under
-  one gate clone at 778 ps to the splitter's input buffer at 599 ps (mean
-  649 ps, run 17). The clock tree stage does not yet balance port registers
-  to a band.
+- The top's timing after routing. The top goes unrepaired from global to
+  detailed routing (the repair on resistance-aware global routes stops with
+  GRT-0183 in this OpenROAD build) and reads -87.1 ps setup and -12.0 ps hold
+  after extraction (run 17). The ECO stage repairs on those extracted routes
+  (to +0.1 ps), but routing only the changed nets again does not finish: the
+  detailed router stops with DRT-1231 at untouched scan enable pins and then
+  works on the partial routes of its stopped attempts (5,159 violations after
+  64 iterations in run 17, 3,873 within the first iteration in run 19's
+  trials). The stage now routes every net again (0 violations in 1 h 29 min at
+  14 threads), but its global route puts less wire on M6 and M7 than the route
+  stage's, and the top reads -191.3 ps after extraction (run 19). Repairing
+  inside the route stage's own session, between two detailed routes, is the
+  next trial.
+- Skew in the top's clock tree costs most of the remaining paths: the worst
+  launches from the output bank's select registers at 700 ps and captures at
+  the bank data at 607 ps (run 19).
+- The gate-level run on the top's final netlist fails from its third random
+  start on lane 3's flush buffer assertion in the first three cycles (run 19);
+  the lane reset registers at the top are plain flops, which a random start
+  can release for a cycle before the top's reset reaches the merger (not
+  traced).
+- Slew on the top: 817 pins over 0.32 ns at SS after run 19's reroute, up to
+  0.84 ns at the test enables of the merger's input register gates;
+  `repair_design` ran on the routes before the reroute.
 - The top's input port paths lose about 110 ps to the derates on its clock
   latency of about 700 ps, since the input delay's reference register and
   the capture register share no clock path. On the routed lane's views the
   worst was the `s_axis_tready` buffer tree into the input buffer's write
   enables (-26.2 ps at the clock tree, run 16).
-- Slew on the top's constant nets: one TIELO cell drove 25 loads across the
-  die at 1.14 ns and the `test_mode` inverter its loads at 0.56 ns (run 17,
-  0.32 ns allowed), since `repair_design` passes over nets that case analysis
-  holds. The ECO stage now splits such tie cells and releases `test_mode`
-  while it repairs; both were tried on run 17's database, and neither has
-  been through a finished ECO run.
 - Timing in the lane: after one ECO round the row gate's clones miss by
   5.6 ps from `verdict_start` (run 15), whose path starts with three buffers
   in a row. A second round with a 10 ps margin stops in its repair with
@@ -117,9 +115,9 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   takes about 3.5 h to its views (detailed routing 1 h 46 min and the ECO
   round 51 min at 8 threads, run 15) and its sign-off about 25 minutes, the
   top's placement and clock tree about 50 minutes, its detailed routing
-  about 2.5 h, its ECO stage about 2 h (to 64 routing iterations, run 17),
-  and the top's sign-off run about
-  70 minutes, most of it in DRC (run 17).
+  about 2.5 h, its ECO stage about 1 h 55 min (routing every net again at 14
+  threads, run 19), and the top's sign-off run about 70 minutes, most of it in
+  DRC (4,217 s in run 19, with about 20 GB in use).
 - The lane synthesizes to about 2.4 times its planned cell count, and the top
   besides the lanes to about 2.7 times its plan (R18).
 - Mutant survivors within the bars, at the freeze: in the lane's check, 10
