@@ -174,3 +174,32 @@ electrical and levels are open under their pending rows. The figures went to
 Scan shift on the final netlists (``flow/checks/scan_shift.py``, own check):
 PASS, 5 chains, 0 misses, 624 s; 10,042 scan flops at the top and 6 without
 scan (the asynchronously cleared stages of the three reset synchronizers).
+
+Own checks on run 19, by ``make flat-timing``, ``make slvt-share`` and
+``make check-floorplan LEVEL=ieper_dec``:
+
+- Flat timing over the four lanes in place (sign-off's netlists and SPEFs of
+  run 19's top and run 15's lane, each lane with its own SPEF), 2,611 s for
+  the six runs: FAIL as the figures stand.
+
+  .. code-block:: text
+
+     mode   corner  worst setup  worst hold
+     func   SS        -235.0 ps     -7.0 ps
+     shift  SS        +752.0 ps     -7.0 ps
+     func   FF         +92.7 ps    -11.2 ps
+     shift  FF        +848.5 ps    -11.2 ps
+     func   TT         -35.0 ps     -3.2 ps
+     shift  TT        +813.5 ps     -3.2 ps
+
+     func SS, worst slack per lane (ps)   u_lane0  u_lane1  u_lane2  u_lane3
+     inside setup                            -5.6     -5.6   -183.9   -235.0
+     schema setup                           490.9    341.2   -183.9   -235.0
+
+  The worst paths run from the top's schema broadcast registers through
+  long lower-layer nets into lanes 2 and 3 (``sch_entry``), the same nets
+  that the top's own sign-off times against the lane's Liberty view.
+- SLVT share: lane 5.42%, top 3.52%, total 5.11% (at most 28%): PASS.
+- Floorplan and scan structure at the top: PASS (chains balanced within one
+  flop, 12,678 to 12,679 on ``clk`` and 77 on ``reg_clk``).
+

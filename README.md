@@ -55,11 +55,11 @@ same at 67d3c7d, at the freeze and after the two port changes.
 | Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS -5.6 ps, TNS -0.045 ns (16 of 21,454 endpoints, row gate clones) after one ECO round, in sign-off | run 15 |
 | Hold, lane, every corner | no negative slack | +9.1 ps at FF, met at every corner | run 15 |
 | Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -191.3 ps (553 of 23,472 endpoints, TNS -18.6 ns), output setup -41.1 ps, hold -11.2 ps at FF, in sign-off after the ECO stage; -87.1 ps and -12.0 ps on the routes before it (run 17) | run 19 |
-| Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -283.1 ps, hold -196.9 ps; FF hold -211.7 ps; TT setup -54.8 ps (per lane and port group in the record); not run on run 17, whose lane views and top differ | run 09 |
+| Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -235.0 ps (lane 3's schema port paths), hold -7.0 ps; func FF: hold -11.2 ps (lane 3's ingress pins -1.2 ps); func TT: setup -35.0 ps, hold -3.2 ps; shift: setup met, hold as func (per lane and port group in the record) | run 19 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,551 synthesized, 72,937 placed after the ECO stage, at `FIELD_SLOTS` = 3 | run 15 |
 | Top size besides the lanes | planned 15,000 cells | 41,968 synthesized, 56,370 placed after the clock tree, 57,116 after the ECO stage, with both port changes | runs 16, 19 |
-| SLVT share | at most 28% of cells | lane 5.7%, top 3.6%, total with four lanes 5.35%, routed | `flow/checks/slvt_share.tcl`, runs 06, 07 |
+| SLVT share | at most 28% of cells | lane 5.42%, top 3.52%, total with four lanes 5.11%, routed | `flow/checks/slvt_share.tcl`, runs 15, 19 |
 | Lane outline | aspect 1.5, 48% starting utilization | 119.34 x 179.01 um die, aspect 1.5000, 47.78% at the floorplan | run 11, CI |
 | Lane pins and layers | all on the south edge, M1 to M6 | held by `flow/check_floorplan.tcl` on the routed lane (no signal wire above M6) | run 11 |
 | Top floorplan | lanes in a row along the north, channels at most 12 um | 517.37 x 282.96 um die, channels 9.98 to 10.02 um (floorplan report) | runs 16, 17 |
