@@ -179,7 +179,7 @@ Own checks on run 19, by ``make flat-timing``, ``make slvt-share`` and
 ``make check-floorplan LEVEL=ieper_dec``:
 
 - Flat timing over the four lanes in place (sign-off's netlists and SPEFs of
-  run 19's top and run 15's lane, each lane with its own SPEF), 2,611 s for
+  run 19's top and run 15's lane, the lane's SPEF read for each instance), 2,611 s for
   the six runs: FAIL as the figures stand.
 
   .. code-block:: text
@@ -196,9 +196,9 @@ Own checks on run 19, by ``make flat-timing``, ``make slvt-share`` and
      inside setup                            -5.6     -5.6   -183.9   -235.0
      schema setup                           490.9    341.2   -183.9   -235.0
 
-  The worst paths run from the top's schema broadcast registers through
-  long lower-layer nets into lanes 2 and 3 (``sch_entry``), the same nets
-  that the top's own sign-off times against the lane's Liberty view.
+  The worst path runs from the top's schema broadcast register
+  ``lane_sch_entry[88]`` through two BUFx5 on 55 fF and 82 fF nets (333 ps in
+  the second) to ``u_lane3/sch_entry_q[4]``.
 - SLVT share: lane 5.42%, top 3.52%, total 5.11% (at most 28%): PASS.
 - Floorplan and scan structure at the top: PASS (chains balanced within one
   flop, 12,678 to 12,679 on ``clk`` and 77 on ``reg_clk``).
