@@ -249,3 +249,14 @@ record check holds later runs to them.
      - 0 (drc 0)
      - 57,116
      - `19 <19_top_eco_reroute.rst>`__
+   * - 20
+     - lane
+     - 317e278 (freeze), scripts 9d5fd03 with an uncommitted 10 ps ECO margin
+     - ECO round at a 10 ps setup margin on run 15's routes, GDS; not adopted
+     - -23.4
+     - -0.138
+     - +9.0
+     - 0
+     - 0
+     - 72,943
+     - `20 <20_lane_eco_margin.rst>`__

@@ -107,6 +107,9 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   5.6 ps from `verdict_start` (run 15), whose path starts with three buffers
   in a row. A second round with a 10 ps margin stops in its repair with
   RSZ-0074 on its first move (run 18), so the lane's ECO stays at one round.
+  One round at a 10 ps margin read +10.0 ps on global routes and -23.4 ps
+  after routing (run 20, not adopted): the repair times the nets it changes
+  without estimated parasitics (EST-0027).
 - The top's clock tree is delayed at its root by about 180 to 255 ps so that
   the farthest lane, 535 um of repeated wire from the west clock port, can
   meet it (R20). The top's registers are then clocked most of a period late,
