@@ -8,7 +8,8 @@ concrete cases through one kind of failure (ordinary operation, limits, errors
 and mode changes, and the budgets) by hand, without running a flow. A second
 review of the fixed architecture found R12 to R16, the first synthesis and
 placement runs found R17 and R18, and the first clock trees and checks found
-R19 to R23. The specification carries
+R19 to R23, and the top's first whole sign-off after its ECO stage found R24.
+The specification carries
 all fixes below, as built. The bench runs are named as in the Ieper-DEC
 specification, section Verification.
 
@@ -293,6 +294,23 @@ in CI.
      - All bench runs, ``flow/checks/four_state.sh``, top timing runs
      - Passed: no miss from ``s_axis_tvalid`` at the top's clock tree in
        run 14
+   * - R24
+     - Found by sign-off's gate-level runs on the top's final netlist of run
+       19: from the third random start, every run stops within three cycles
+       on lane 3's flush buffer assertion ``grant_expected``. The runs on the
+       synthesized netlist, from the same start, pass. The lane reset
+       registers at the top (``lane_reset_delay``, ``lane_rst_n``) are plain
+       flops behind the reset synchronizer, so a random start can reset a
+       lane for a cycle and release it before the top's reset reaches the
+       merger, whose random grants the lane's checks then judge. This reading
+       was not traced in a waveform.
+     - Medium
+     - Not decided: clear the lane reset registers with the top's
+       asynchronous reset, or arm the lane's checks only on a reset that the
+       top's synchronizer has given. A start value for the checks' arming
+       bit alone did not cure the run.
+     - Sign-off gate-level runs on the final netlist
+     - Open
 
 The budget read also checked these and found them sound: the window loop
 (about 500 ps of 915 ps), the edge budgets (515 ps west and 445 ps east inside
