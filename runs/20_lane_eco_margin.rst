@@ -47,9 +47,17 @@ the clone itself takes 112.6 ps. The repair ran with no estimated
 parasitics for the nets that it changed (EST-0027: "no estimated
 parasitics. Using wire load models"), so it likely timed them far faster
 than their routes; a larger margin then buys more such changes and loses
-more after routing. This was not measured net by net. The trial is not adopted; the lane stays at run 15's
-layout and one round at no margin. Timing the repair's new nets on their
-global routes is the next trial.
+more after routing. This was not measured net by net. The trial is not
+adopted; the lane stays at run 15's layout and one round at no margin.
+
+Timing the repair's new nets on their global routes is the next trial. A
+first look, with a copy of ``eco.tcl`` outside the repository stopped before
+its repair, shows that it cannot simply be added: ``estimate_parasitics
+-global_routing`` right after ``global_route -start_incremental`` replaced
+the extracted parasitics of every net (setup at SS read -19.3 ps and TNS
+-0.70 ns, against -32.5 ps and -0.34 ns on the SPEF) and warned EST-0026
+(missing route to a pin) over 1,000 times; the likely reason, not checked,
+is that the routing guides of a routed database are not whole global routes.
 
 .. image:: img/dec_lane_eco_margin_run20.png
    :width: 300
