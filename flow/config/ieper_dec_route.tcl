@@ -18,6 +18,16 @@ set hold_margin 5
 # session with 100 passes on that stage's database reached +6.1 ps at SS and
 # -23.4 ps at FF with 418 more buffers.
 set hold_repair_passes 100
+# Endpoints left under the margin get delay buffers in front of their pins
+# (hold_mend.tcl), where their setup slack exceeds 100 ps. On run 25's clock
+# tree, after the repair above had stopped at -23.4 ps at FF, 28 BUFx2 in
+# three rounds took hold to +5.0 ps at FF and +6.1 ps at SS, setup unchanged
+# (scratch session on that stage's database). Run 27's clock tree stage on
+# run 22's views, from placement, needed 1,563 in 8 rounds after the repair
+# stopped at -121.2 ps (its 8th round added 4), so up to 12 rounds run.
+set hold_mend_rounds 12
+set hold_mend_cell BUFx2_ASAP7_75t_R
+set hold_mend_setup_floor 100
 # Far clock sinks move to their nearest leaf after the tree is built (see
 # cts.tcl): 19 pins on run 17's routes were 60 to 90.7 um from their buffer,
 # where the tree builder's clusters are 30 um across.

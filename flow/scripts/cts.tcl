@@ -217,10 +217,21 @@ repair_design
 foreach port $released {
   set_case_analysis 0 $port
 }
+# Endpoints that the hold repair leaves under its margin are mended with
+# delay buffers where the level's route settings ask (hold_mend.tcl).
+source flow/scripts/hold_mend.tcl
+proc hold_mend_stage {} {
+  global hold_margin hold_mend_rounds hold_mend_cell hold_mend_setup_floor
+  if {![info exists hold_mend_rounds]} {
+    return
+  }
+  hold_mend $hold_margin $hold_mend_setup_floor $hold_mend_cell $hold_mend_rounds {estimate_parasitics -placement}
+}
 foreach command [list \
     [list repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization] \
     [list keep_references 0] \
     [list repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization {*}$hold_repair_options] \
+    [list hold_mend_stage] \
     [list keep_references 1]] {
   puts "cts: $command"
   if {[catch {{*}$command} message]} {

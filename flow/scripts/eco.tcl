@@ -307,6 +307,13 @@ if {$setup_repair} {
 }
 keep_references 0
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
+# Endpoints that the hold repair leaves under its margin get delay buffers
+# where the level's route settings ask (hold_mend.tcl). Their new nets are
+# timed on the incremental global routes like the repair's own.
+if {[info exists hold_mend_rounds]} {
+  source flow/scripts/hold_mend.tcl
+  hold_mend $eco_hold_margin $hold_mend_setup_floor $hold_mend_cell $hold_mend_rounds {}
+}
 keep_references 1
 
 # Legalize only new and resized cells
