@@ -13,3 +13,15 @@
 set eco_rounds 2
 set eco_reroute {changed none}
 set eco_setup_margins {0 2}
+
+# Memory clock pins get tree buffers of their own in round 1
+# (memory_clock.tcl): on run 26's lane a register leaf that also drove a
+# register file's clock pins left 61 clock pins over sign-off's slew limit
+# at TT (93.9 ps, 60 ps allowed).
+set eco_memory_clock_cell BUFx4_ASAP7_75t_L
+
+# repair_design keeps a slew and capacitance margin against sign-off's own
+# extraction: on run 26's lane one BUFx24 drove the test enables of 60 clock
+# gate clones of the boundary finder, which the stage's repair passed and
+# sign-off read at 0.358 ns (0.32 ns allowed) at 12 of them.
+set eco_repair_design_options {-slew_margin 20 -cap_margin 10}

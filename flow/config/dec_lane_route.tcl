@@ -33,3 +33,8 @@ set clock_gate_cell ICGx5_ASAP7_75t_R
 
 # Repair after global routing
 set repair_after_global_route incremental
+
+# Memory clock buffers
+# Each memory's clock pins take a buffer of their own at the level of the
+# leaf that the clock tree stage hangs them on (memory_clock.tcl).
+set memory_clock_cell BUFx4_ASAP7_75t_L

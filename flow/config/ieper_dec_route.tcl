@@ -79,3 +79,8 @@ set repair_after_global_route none
 # took 2 h 29 min (run 17), and the ECO stage's whole reroute at 14 took
 # 1 h 29 min (run 19). Its result repeats only at this count.
 set route_threads 14
+
+# Memory clock buffers
+# Each memory's clock pins take a buffer of their own at the level of the
+# leaf that the clock tree stage hangs them on (memory_clock.tcl).
+set memory_clock_cell BUFx4_ASAP7_75t_L

@@ -135,6 +135,16 @@ foreach entry $macro_clock_pins {
 if {[llength $macro_clock_pins] > 0} {
   puts "cts: [dict size $memory_leaves] memories hung on leaves of their own"
 }
+# Where the level's route settings name a cell, each memory then takes a
+# tree buffer of its own, driven from the net above its leaf
+# (memory_clock.tcl): a leaf with a memory's clock pins besides 20
+# registers broke sign-off's clock pin slew limit in the lane (run 26), and
+# at the top such leaves clocked their registers up to 772 ps against a
+# mean of 668 ps (run 28's first clock tree).
+if {[info exists memory_clock_cell]} {
+  source flow/scripts/memory_clock.tcl
+  memory_clock_buffers $memory_clock_cell
+}
 set dropped 0
 foreach entry $gate_clock_pins {
   lassign $entry iterm net_name

@@ -7,7 +7,7 @@ source flow/config/$::env(LEVEL)_eco.tcl
 
 # ECO settings that a level may leave out
 # A level's ECO settings file may set the options of the setup repair, the
-# hold margin, whether repair_design runs, the padding and cell locking of
+# hold margin, whether repair_design runs and its options, the padding and cell locking of
 # the legalization, the clock tree ECO, how the repair is routed
 # (eco_reroute: none for threshold voltage swaps alone, changed or all),
 # the setup margin (eco_setup_margins) and whether a routed round repairs
@@ -22,6 +22,9 @@ if {![info exists eco_hold_margin]} {
 }
 if {![info exists eco_repair_design]} {
   set eco_repair_design 1
+}
+if {![info exists eco_repair_design_options]} {
+  set eco_repair_design_options {}
 }
 if {![info exists eco_keep_same_width]} {
   set eco_keep_same_width 0
@@ -227,6 +230,13 @@ if {[info exists eco_clock_sink_max_um]} {
   source flow/scripts/clock_eco.tcl
 }
 
+# Give memory clock pins tree buffers of their own (memory_clock.tcl), in
+# the first round, where the level's ECO settings name the cell
+if {[info exists eco_memory_clock_cell] && $round == 1} {
+  source flow/scripts/memory_clock.tcl
+  memory_clock_buffers $eco_memory_clock_cell
+}
+
 # Repair setup, then hold with margin, on incremental global routes
 # Changed nets are timed on their global routes, every other net on the SPEF.
 # A later round reads a layout whose routing guides the earlier round left
@@ -293,7 +303,7 @@ foreach port $released {
   unset_case_analysis $port
 }
 if {$eco_repair_design} {
-  repair_design
+  repair_design {*}$eco_repair_design_options
 } else {
   puts "eco: repair_design left out by the level's ECO settings"
 }
