@@ -41,3 +41,8 @@ set eco_keep_same_width 1
 
 # Far clock sinks are moved after the clock tree (see the route settings),
 # so the ECO rounds move none.
+
+# repair_design in round 2 keeps a slew and capacitance margin against
+# sign-off's own extraction, as in the lane, where a net that the stage's
+# repair passed read 0.358 ns at sign-off (0.32 ns allowed, run 26).
+set eco_repair_design_options {-slew_margin 20 -cap_margin 10}
