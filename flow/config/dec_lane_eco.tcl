@@ -11,7 +11,12 @@
 # for 2 ps, so that rounding between this stage's timer and sign-off's
 # cannot leave a miss of a fraction of a picosecond.
 set eco_rounds 2
-set eco_reroute {changed none}
+# Round 1 routes every net again in detail on its global routes: with only
+# the changed nets to route (658 after the memory clock buffers and the
+# repair_design margins below), run 29's round 1 stopped with DRT-1231 on a
+# scan enable pin and its retry stayed at 107 violations from its 5th to its
+# 64th iteration. Run 26's round 1, with 531 changed nets, had routed clean.
+set eco_reroute {wires none}
 set eco_setup_margins {0 2}
 
 # Memory clock pins get tree buffers of their own in round 1

@@ -9,7 +9,8 @@ source flow/config/$::env(LEVEL)_eco.tcl
 # A level's ECO settings file may set the options of the setup repair, the
 # hold margin, whether repair_design runs and its options, the padding and cell locking of
 # the legalization, the clock tree ECO, how the repair is routed
-# (eco_reroute: none for threshold voltage swaps alone, changed or all),
+# (eco_reroute: none for threshold voltage swaps alone, changed, wires for
+# every net routed again in detail on its global route, or all),
 # the setup margin (eco_setup_margins) and whether a routed round repairs
 # setup at all (eco_setup_repair, 1 or 0); these three hold one entry a
 # round, the last standing for later rounds. What it leaves
@@ -397,7 +398,23 @@ global_route -end_incremental -verbose -congestion_report_file $reports/${round_
 # pins of nets that had wires when it computed its pin access. Routing every
 # net again costs the time of the route stage but starts the router from a
 # block that it computes whole.
-if {$eco_reroute eq "all"} {
+if {$eco_reroute eq "wires"} {
+  # Every wire is destroyed and the global routes of this round are kept, so
+  # that the detailed router starts from a block that it computes whole while
+  # every net keeps the route that the repair was timed on.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: every net to be routed again in detail on its global route, $cleared more wires destroyed"
+} elseif {$eco_reroute eq "all"} {
   if {![info exists global_route_options]} {
     set global_route_options {}
   }
@@ -427,7 +444,7 @@ if {$eco_reroute eq "all"} {
   }
   estimate_parasitics -global_routing
 } elseif {$eco_reroute ne "changed"} {
-  error "eco: eco_reroute is $eco_reroute, not none, changed or all"
+  error "eco: eco_reroute is $eco_reroute, not none, changed, wires or all"
 }
 
 # Report timing after repair
