@@ -23,7 +23,8 @@ set eco_setup_margins {0 2}
 # (memory_clock.tcl): on run 26's lane a register leaf that also drove a
 # register file's clock pins left 61 clock pins over sign-off's slew limit
 # at TT (93.9 ps, 60 ps allowed).
-set eco_memory_clock_cell BUFx4_ASAP7_75t_L
+# A BUFx4 clocked them too late (see the route settings).
+set eco_memory_clock_cell BUFx12_ASAP7_75t_L
 
 # repair_design keeps a slew and capacitance margin against sign-off's own
 # extraction: on run 26's lane one BUFx24 drove the test enables of 60 clock

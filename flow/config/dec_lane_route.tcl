@@ -36,5 +36,9 @@ set repair_after_global_route incremental
 
 # Memory clock buffers
 # Each memory's clock pins take a buffer of their own at the level of the
-# leaf that the clock tree stage hangs them on (memory_clock.tcl).
-set memory_clock_cell BUFx4_ASAP7_75t_L
+# leaf that the clock tree stage hangs them on (memory_clock.tcl). A
+# register file's two clock pins load 50 fF: on a BUFx4 they were clocked at
+# 345.4 ps at SS against a mean of about 260 ps, and hold into one of them
+# missed by 21.9 ps at FF (run 29's first attempt), so the lane's memories
+# take a BUFx12.
+set memory_clock_cell BUFx12_ASAP7_75t_L

@@ -399,21 +399,31 @@ global_route -end_incremental -verbose -congestion_report_file $reports/${round_
 # net again costs the time of the route stage but starts the router from a
 # block that it computes whole.
 if {$eco_reroute eq "wires"} {
-  # Every wire is destroyed and the global routes of this round are kept, so
+  # Every signal wire is destroyed and the global routes of this round are kept, so
   # that the detailed router starts from a block that it computes whole while
   # every net keeps the route that the repair was timed on.
+  # Clock nets that the round did not change keep their wires, so that the
+  # clock arrivals stay those that the hold repair was timed on: with every
+  # clock wire routed again, run 29's first lane attempt read -21.9 ps of
+  # hold at FF after a repair to +10.0 ps.
   set cleared 0
+  set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
+    if {$wire eq "NULL"} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr cleared
   }
-  puts "eco: every net to be routed again in detail on its global route, $cleared more wires destroyed"
+  puts "eco: every signal net to be routed again in detail on its global route, $cleared more wires destroyed, $kept clock wires kept"
 } elseif {$eco_reroute eq "all"} {
   if {![info exists global_route_options]} {
     set global_route_options {}
