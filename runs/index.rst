@@ -319,3 +319,47 @@ record check holds later runs to them.
      - not routed
      - 53,185
      - `25 <25_top_run22_views.rst>`__
+   * - 26
+     - lane
+     - 71d7857, scripts 268c79d
+     - routed, GDS, views, sign-off (FAIL: clock pin slew, test enable slew)
+     - +2.5
+     - 0.0
+     - +9.5
+     - 0
+     - 0
+     - 73,246
+     - `26 <26_lane_memory_leaves_signoff.rst>`__
+   * - 27
+     - top
+     - 71d7857, scripts 379f8fc
+     - clock tree trials on run 22's views (A kept, B and C reverted)
+     - -21.4 (A)
+     - -0.187 (A)
+     - +2.3 (A)
+     - not routed
+     - not routed
+     - 53,517 (A)
+     - `27 <27_top_clock_tree_trials.rst>`__
+   * - 28
+     - top
+     - 71d7857, scripts ae9ea0e to c4cb584
+     - global route; detailed routing running
+     - -53.8 (global route)
+     - -5.13
+     - -15.7
+     - 0
+     - 
+     - 53,901
+     - `28 <28_top_run26_views.rst>`__
+   * - 29
+     - lane
+     - 71d7857, scripts ae9ea0e to 483a1c2
+     - ECO on run 26's routes: attempt a failed (107 violations), b routed clean (hold -21.9 ps at FF), c running
+     - +2.1 (b)
+     - 0.0 (b)
+     - -21.9 (b)
+     - 0
+     - 0 (b)
+     - 73,313 (b)
+     - `29 <29_lane_memory_buffers_eco.rst>`__

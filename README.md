@@ -10,16 +10,19 @@ AXI4-Stream. It is built in ASAP7 at 1.06 GHz (943 ps). One hardened lane
 
 <img src="runs/img/ieper_dec_eco_run19.png" width="480" alt="Top after the ECO stage: four lanes along the north edge over the strip of ingress buffers and the merger">
 
-**Status: not signed off.** The lane is routed, streamed to GDS and through
-a whole `signoff run`, which reads OPEN on setup alone (-5.6 ps at 16 row gate
-clones, run 15). The top goes through the whole flow to GDS on the routed
-lane's views (run 19): its ECO stage moves far clock sinks, repairs on the
-extracted routes of run 17 and routes every net again, with 0 violations. Its
-whole `signoff run --record` reads FAIL: 25 checks pass (clocks' port skew
-and slew, DRC, LVS and IR drop among them); setup (-191.3 ps, worse than the
--87.1 ps before the ECO stage), hold (-11.2 ps), slew and the lane's level are
-open; the gate-level run on the final netlist fails from one of its random
-starts; and the clocks check fails only on a pending row that is now removed.
+**Status: not signed off.** The lane of the current netlist is routed,
+streamed to GDS and through a whole `signoff run --record` (run 26): setup
+(+2.5 ps), hold (+9.5 ps at FF), the gate-level runs, DRC, LVS, static drop
+(0.65%) and 20 more checks pass; it fails clock pin slew at one register
+leaf that also drives a register file's clock pins (93.9 ps at TT, 60
+allowed, 61 pins) and slew at the test enables of 12 gate clones (0.358 ns,
+0.32 allowed). The flow now gives each memory a clock tree buffer of its
+own and keeps a slew margin in the ECO stage's repair; a lane built so on
+run 26's routes passed both checks and missed hold by 21.9 ps at FF into one
+register file (run 29, first attempts), and its next attempt is in the run
+records. The top of the current netlist is routed on run 26's lane views
+(run 28; global route -53.8 ps, TNS -5.13 ns, hold -15.7 ps, no overflow);
+its last whole sign-off is of the frozen netlist before R24 (run 19, FAIL).
 The RTL is frozen at 317e278, with the two port changes after it.
 
 ## RTL freeze
@@ -57,21 +60,20 @@ laid out again from synthesis at 71d7857.
 ## Targets and results
 
 Figures name the run that made them; the run records are in [runs/](runs/index.rst).
-The lane layout of run 22 comes from 71d7857 (the freeze with both port
-changes and R24's arming). The top's layouts of runs 17 and 19 come from
-9be4f7f with run 15's lane, before R24 changed the netlists; the top has no
-layout of the current netlist (run 25 reached global route on run 22's
-views). The bench figures are the same at 67d3c7d, at the freeze, after the
+The lane layouts of runs 22 and 26 come from 71d7857 (the freeze with both
+port changes and R24's arming). The top's layouts of runs 17 and 19 come from
+9be4f7f with run 15's lane, before R24 changed the netlists; run 28 routes
+the top of the current netlist on run 26's lane views. The bench figures are the same at 67d3c7d, at the freeze, after the
 two port changes and after R24.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.3 ps, TNS 0 after two ECO rounds (full repair, then 16 threshold voltage swaps), passed in sign-off | run 22 |
-| Hold, lane, every corner | no negative slack | +9.6 ps at FF, met at every corner in sign-off | run 22 |
+| Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.5 ps, TNS 0 after two ECO rounds (full repair, then 39 threshold voltage swaps), passed in sign-off | run 26 |
+| Hold, lane, every corner | no negative slack | +9.5 ps at FF, met at every corner in sign-off | run 26 |
 | Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -191.3 ps (553 of 23,472 endpoints, TNS -18.6 ns), output setup -41.1 ps, hold -11.2 ps at FF, in sign-off after the ECO stage; -87.1 ps and -12.0 ps on the routes before it (run 17) | run 19 |
 | Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -235.0 ps (lane 3's schema port paths), hold -7.0 ps; func FF: hold -11.2 ps (lane 3's ingress pins -1.2 ps); func TT: setup -35.0 ps, hold -3.2 ps; shift: setup met, hold as func (per lane and port group in the record) | run 19 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
-| Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 73,041 after the ECO stage, at `FIELD_SLOTS` = 3 | run 22 |
+| Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 73,246 after the ECO stage, at `FIELD_SLOTS` = 3 | run 26 |
 | Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857 and 53,185 after the clock tree (run 25); 41,968, 56,370 and 57,116 after the ECO stage before R24 (runs 16, 19) | runs 25, 16, 19 |
 | SLVT share | at most 28% of cells | lane 5.4% after the ECO stage (stage report, run 22); lane 5.42%, top 3.52%, total with four lanes 5.11%, routed (`flow/checks/slvt_share.tcl`, runs 15, 19) | runs 22, 15, 19 |
 | Lane outline | aspect 1.5, 48% starting utilization | 118.80 x 178.20 um die, aspect 1.5000, 48.19% at the floorplan | run 22, CI |
@@ -81,17 +83,18 @@ two port changes and after R24.
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
 | Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 19's final netlists (0 misses) | runs 15, 19, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
 | No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze; passes again with both port changes | `flow/checks/four_state.sh` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.79% VDD, 1.02% VSS (over, at one clock leaf); top 1.57% VDD, 1.32% VSS | runs 22, 19 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: FAIL on clock slew (66.8 ps at TT, 60 allowed, one gate clone) and IR drop (1.02% VSS), 24 checks pass, slack, gatesim, DRC and LVS among them; top: FAIL at run 19 (frozen netlist), open on slack, electrical and levels, failed on gatesim; `runs/signoff.csv` holds run 22's lane and run 19's top | runs 22, 19 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.65% VDD, 0.64% VSS; top 1.57% VDD, 1.32% VSS | runs 26, 19 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: FAIL on clock pin slew (93.9 ps at TT, 60 allowed, 61 pins of one leaf) and test enable slew (0.358 ns at 12 gate clones), 24 checks pass, slack, gatesim, DRC, LVS and IR drop among them; top: FAIL at run 19 (frozen netlist), open on slack, electrical and levels, failed on gatesim; `runs/signoff.csv` holds run 26's lane and run 19's top | runs 26, 19 |
 
 ## What is open
 
 Every item that signoff fails stands in `signoff/pending` with its figure.
 
-- The top has no layout of the current netlist. R24's arming, now read by
-  every tool, changed both synthesized netlists, so the top is laid out
-  again from synthesis; this was run to global route on run 22's lane views
-  only (run 25), and must start again on run 24's views.
+- The top of the current netlist has no GDS yet. Run 28 routes it on run
+  26's lane views (global route -53.8 ps, TNS -5.13 ns, hold -15.7 ps, no
+  overflow); its detailed routing, ECO stage, GDS and sign-off follow in
+  the run record. Run 29's lane, if it signs off, changes the lane's views
+  again, so the top is to be laid out again on them.
 - The top's timing. On run 17's routes (frozen netlist), -87.1 ps setup and
   -12.0 ps hold after extraction; the ECO stage that repaired in full and
   routed every net again read -191.3 ps (run 19), and routing only the
@@ -100,19 +103,21 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   (run 21's trial on run 17's routes: -87.1 ps to -33.6 ps, no wire
   changed) and repairs hold and slew in round 2, routing only the changed
   nets; round 2 has not run at the top.
-- Hold after the top's clock tree. On the new flow and run 22's views the
-  repair after the tree stops with RSZ-0064 at -71.7 ps (run 25); the worst
-  paths are scan inputs of the flush merger's input registers, launched at
-  about 551 ps and captured behind their split data gate at about 770 ps.
-  More repair passes reach +6.1 ps at SS and -23.4 ps at FF in a scratch
-  session; the top's clock tree stage now asks for 100 passes, not yet run
-  in the stage. A balance of the gate tree against the register tree is not
-  in the flow. A hold margin of 20 ps made it worse (run 23).
+- Hold after the top's clock tree. The repair after the tree stops with
+  RSZ-0064 (run 25: -71.7 ps; with 100 passes, -121.2 ps in run 27); the
+  flow now mends what it leaves with delay buffers in front of the
+  endpoints that have setup slack to spare (`flow/scripts/hold_mend.tcl`,
+  about 1,400 to 1,600 BUFx2), and 5 endpoints with less than 100 ps of
+  setup slack stay at up to -30.3 ps at FF (run 28). Whole register leaves
+  of the tree arrive up to 100 ps after the mean (run 28); smaller gate
+  clones and tighter clustering of the gates made it worse (run 27). A
+  balance of the tree's late leaves is not in the flow.
 - Skew in the top's clock tree costs most of the remaining setup paths: the
   worst launches from the output bank's select registers at 700 ps and
   captures at the bank data at 607 ps (run 19); at global route on run 22's
   views, the input `s_axis_tkeep[4]` into the splitter misses by 69.7 ps at
-  a register clocked at 561.8 ps (run 25).
+  a register clocked at 561.8 ps (run 25), and on run 26's views the
+  splitter's input paths miss by up to 53.8 ps (run 28).
 - The gate-level run on the top's final netlist failed from its third random
   start on lane 3's flush buffer assertion (run 19). The checks now arm only
   after 8 cycles of reset (R24); sign-off's gate-level check passes at the
@@ -127,17 +132,15 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   the capture register share no clock path. On the routed lane's views the
   worst was the `s_axis_tready` buffer tree into the input buffer's write
   enables (-26.2 ps at the clock tree, run 16).
-- The lane's clock tree. Run 22 meets setup and hold and passes DRC, LVS
-  and the gate-level runs, but fails sign-off on clock pin slew at one gate
-  clone (66.8 ps at TT, 60 ps allowed) and on static drop at one clock leaf
-  (1.02% on VSS), both from its clock tree stage. The clock tree script now
-  builds gate clones of at most 16 registers within 30 um on an ICGx5 and
-  hangs each memory on the nearest leaf of either tree. The lane built so
-  (run 24) read -25.9 ps after routing, but its ECO round stopped with
-  DRT-1231 at an untouched scan enable pin and its retry on the partial
-  routes stayed at 78 violations; the retry now starts from the wires as
-  they were before the attempt, and has not run. No lane has been signed off
-  with the new clock tree.
+- The lane's sign-off. Run 26 (clock tree with gate clones of at most 16
+  registers on an ICGx5, memories on the nearest leaf) meets setup, hold
+  and static drop and fails clock pin slew at one register leaf that also
+  carried a register file, and test enable slew at 12 gate clones. Run 29
+  mends both in the ECO stage on run 26's routes (memory clock buffers,
+  repair_design margins); its first routed attempt missed hold by 21.9 ps
+  at FF into a register file on a BUFx4, and the attempt with a BUFx12 is
+  in its record. The clock tree stage now builds the memory buffers itself;
+  no lane has been built so from its clock tree.
 - The top's clock tree is delayed at its root by about 180 to 255 ps so that
   the farthest lane, 535 um of repeated wire from the west clock port, can
   meet it (R20). The top's registers are then clocked most of a period late,
