@@ -10,14 +10,19 @@
 # run 15's layout, swaps of 4 cells gave +0.1 ps at no margin. Round 2 asks
 # for 2 ps, so that rounding between this stage's timer and sign-off's
 # cannot leave a miss of a fraction of a picosecond.
-set eco_rounds 2
+# Round 3 repairs hold alone on the extracted routes of round 2 and routes
+# the changed nets again: round 1's repair to +10.0 ps on its global routes
+# read -2.6 ps at FF after routing, at register file write ports whose clock
+# buffer drives 50 fF (run 29).
+set eco_rounds 3
 # Round 1 routes every net again in detail on its global routes: with only
 # the changed nets to route (658 after the memory clock buffers and the
 # repair_design margins below), run 29's round 1 stopped with DRT-1231 on a
 # scan enable pin and its retry stayed at 107 violations from its 5th to its
 # 64th iteration. Run 26's round 1, with 531 changed nets, had routed clean.
-set eco_reroute {wires none}
-set eco_setup_margins {0 2}
+set eco_reroute {wires none changed}
+set eco_setup_margins {0 2 0}
+set eco_setup_repair {1 1 0}
 
 # Memory clock pins get tree buffers of their own in round 1
 # (memory_clock.tcl): on run 26's lane a register leaf that also drove a
