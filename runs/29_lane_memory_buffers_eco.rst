@@ -54,9 +54,26 @@ detailed routes of every clock net differed from those the repair was
 timed on. 483a1c2 gives the lane's memories a BUFx12 and keeps the wires of
 the clock nets that the round did not change.
 
-Attempt c
----------
+Attempt c, memories on BUFx12, clock wires kept (scripts 483a1c2)
+------------------------------------------------------------------
 
-Round 1 again on run 26's routes with the scripts of 483a1c2, in a checkout
-of its own, after the top's detailed routing (both detailed routers need
-about 25 GB). Its result is added here when it ends.
+Round 1 again on run 26's routes in a checkout of its own, after the top's
+detailed routing (both detailed routers need about 25 GB): six memory
+buffers on BUFx12, 17 buffers in 15 nets for slew, 255 for hold, 576 nets
+changed; 72,436 signal wires destroyed and 1,090 clock wires kept. Detailed
+routing ended with 0 violations in 41 min 38 s at 8 threads (peak 26.4 GB;
+the CI run shared the machine for its first 10 minutes). Round 2 swapped 17
+cells: setup -6.5 ps to +2.2 ps, hold +13.2 ps at SS and -2.6 ps at FF,
+73,268 cells. The five hold misses at FF end again at register file write
+ports (``g_value_bank[0]`` to ``[2]``), clocked at 179.7 to 181.9 ps against
+about 146 ps at their launching registers: the BUFx12 took 17 ps off the
+BUFx4's lateness, and round 1's repair to +10.0 ps on global routes lost
+about 12 ps to the detailed routes.
+
+Attempt d, round 3 (scripts 70247d7)
+------------------------------------
+
+70247d7 adds a third round that repairs hold alone on the extracted routes
+of round 2 and routes the changed nets. It runs on attempt c's round 2
+output (copied to the name that round 3 reads), after the top's ECO
+routing. Its result is added here when it ends.
