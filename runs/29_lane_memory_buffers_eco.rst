@@ -70,10 +70,50 @@ about 146 ps at their launching registers: the BUFx12 took 17 ps off the
 BUFx4's lateness, and round 1's repair to +10.0 ps on global routes lost
 about 12 ps to the detailed routes.
 
-Attempt d, round 3 (scripts 70247d7)
-------------------------------------
+Attempt d, round 3 (scripts 70247d7), signed off
+-------------------------------------------------
 
 70247d7 adds a third round that repairs hold alone on the extracted routes
-of round 2 and routes the changed nets. It runs on attempt c's round 2
-output (copied to the name that round 3 reads), after the top's ECO
-routing. Its result is added here when it ends.
+of round 2 and routes the changed nets. It ran on attempt c's round 2 output
+(copied to the name that round 3 reads, ``5_3_eco_round2.odb``): hold -2.6
+ps to +10.0 ps at FF with 108 buffers, 209 nets changed, 101 wires
+destroyed; detailed routing 239, 27, then 0 violations in 13 min (peak
+26.1 GB). Final stage: 73,376 cells, setup +2.1 ps, hold +9.2 ps.
+
+.. image:: img/dec_lane_final_run29.png
+   :width: 400
+   :alt: Lane after ECO round 3, run 29
+
+``signoff run signoff/dec_lane.toml --record`` in a checkout of 41dd132
+(the lane's pending rows removed) beside the repository's own, with this
+build:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, bench, coverage, equiv,
+         grid, macros, crossings, lvs, electrical, parasitics, corners,
+         slack, gatesim, drc, mutants, rtl, exceptions, constrained,
+         clocks, sdc, power, ir, routing
+   slack    setup/func/SS 0.002114 ns, u_decode.u_boundary_finder.staged_two[50] to rows[178]
+            hold/func/SS 0.013592 ns, scan_in[3] to a schema table register's SI
+   clocks   slew/func/TT 58.697 ps (at most 60); 0 of 10187 pins over
+   electrical slew/func/SS 0 pins over; worst a boundary finder gate clone's SE 0.2556 ns
+   ir       VSS 0.66329 %, VDD 0.62171 % (at most 1), worst at clkbuf_mem_1
+   figures: setup_slack_ns=0.002114 hold_slack_ns=0.009171 power_mw=68.265
+            cell_area_um2=9889.8 wire_length_um=4.9234e+05
+   SIGNOFF PASS dec_lane: 27 passed; not applicable: frozen, antenna, rebuilt,
+   levels, goals, faults, record
+
+``runs/signoff.csv`` holds these figures. The clock pin slew passes with
+1.3 ps to spare at TT.
+
+How this lane was made, and what make would do
+----------------------------------------------
+
+The signed-off layout is run 26's clock tree and detailed routes (scripts
+268c79d) with three ECO rounds: round 1 and 2 of attempt c (483a1c2) and
+round 3 (70247d7). Each stage after the route stage ran by its own command
+in a checkout with its own build folder. ``make gds LEVEL=dec_lane`` at
+70247d7 or later builds the lane again from its clock tree stage, which now
+places the memory clock buffers itself; that lane has not been built. The
+top of run 28 is built on run 26's lane, not on this one.

@@ -354,12 +354,12 @@ record check holds later runs to them.
      - `28 <28_top_run26_views.rst>`__
    * - 29
      - lane
-     - 71d7857, scripts ae9ea0e to 483a1c2
-     - ECO on run 26's routes: attempt a failed (107 violations), b routed clean (hold -21.9 ps at FF), c running
-     - +2.1 (b)
-     - 0.0 (b)
-     - -21.9 (b)
+     - 71d7857, scripts ae9ea0e to 70247d7
+     - ECO on run 26's routes, GDS, views, SIGNOFF PASS (attempt d; a failed with 107 violations, b and c missed hold)
+     - +2.1
+     - 0.0
+     - +9.2
      - 0
-     - 0 (b)
-     - 73,313 (b)
+     - 0
+     - 73,376
      - `29 <29_lane_memory_buffers_eco.rst>`__

@@ -10,20 +10,17 @@ AXI4-Stream. It is built in ASAP7 at 1.06 GHz (943 ps). One hardened lane
 
 <img src="runs/img/ieper_dec_eco_run19.png" width="480" alt="Top after the ECO stage: four lanes along the north edge over the strip of ingress buffers and the merger">
 
-**Status: not signed off.** The lane of the current netlist is routed,
-streamed to GDS and through a whole `signoff run --record` (run 26): setup
-(+2.5 ps), hold (+9.5 ps at FF), the gate-level runs, DRC, LVS, static drop
-(0.65%) and 20 more checks pass; it fails clock pin slew at one register
-leaf that also drives a register file's clock pins (93.9 ps at TT, 60
-allowed, 61 pins) and slew at the test enables of 12 gate clones (0.358 ns,
-0.32 allowed). The flow now gives each memory a clock tree buffer of its
-own and keeps a slew margin in the ECO stage's repair; a lane built so on
-run 26's routes passed both checks and missed hold by 21.9 ps at FF into one
-register file (run 29, first attempts), and its next attempt is in the run
-records. The top of the current netlist is routed on run 26's lane views
-(run 28; global route -53.8 ps, TNS -5.13 ns, hold -15.7 ps, no overflow);
-its last whole sign-off is of the frozen netlist before R24 (run 19, FAIL).
-The RTL is frozen at 317e278, with the two port changes after it.
+**Status: the lane is signed off; the top is not.** The lane of the
+current netlist reads `SIGNOFF PASS dec_lane` (run 29: 27 checks pass, setup
++2.1 ps, hold +9.2 ps, clock pin slew 58.7 ps at TT, static drop 0.66%),
+from run 26's clock tree and routes with three ECO rounds: memory clock pins
+on tree buffers of their own, repair with slew margins and every signal net
+routed again, threshold voltage swaps, and a hold round. The top of the
+current netlist is routed on run 26's lane views (run 28), which the signed
+lane replaces; its ECO stage and sign-off are in its run record, and it is
+to be laid out again on run 29's lane. The top's last whole sign-off before
+that is of the frozen netlist before R24 (run 19, FAIL). The RTL is frozen at
+317e278, with the two port changes after it.
 
 ## RTL freeze
 
@@ -60,7 +57,7 @@ laid out again from synthesis at 71d7857.
 ## Targets and results
 
 Figures name the run that made them; the run records are in [runs/](runs/index.rst).
-The lane layouts of runs 22 and 26 come from 71d7857 (the freeze with both
+The lane layouts of runs 22, 26 and 29 come from 71d7857 (the freeze with both
 port changes and R24's arming). The top's layouts of runs 17 and 19 come from
 9be4f7f with run 15's lane, before R24 changed the netlists; run 28 routes
 the top of the current netlist on run 26's lane views. The bench figures are the same at 67d3c7d, at the freeze, after the
@@ -68,12 +65,12 @@ two port changes and after R24.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.5 ps, TNS 0 after two ECO rounds (full repair, then 39 threshold voltage swaps), passed in sign-off | run 26 |
-| Hold, lane, every corner | no negative slack | +9.5 ps at FF, met at every corner in sign-off | run 26 |
+| Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.1 ps, TNS 0 after three ECO rounds, passed in sign-off | run 29 |
+| Hold, lane, every corner | no negative slack | +9.2 ps (record figure), met at every corner in sign-off | run 29 |
 | Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -191.3 ps (553 of 23,472 endpoints, TNS -18.6 ns), output setup -41.1 ps, hold -11.2 ps at FF, in sign-off after the ECO stage; -87.1 ps and -12.0 ps on the routes before it (run 17) | run 19 |
 | Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -235.0 ps (lane 3's schema port paths), hold -7.0 ps; func FF: hold -11.2 ps (lane 3's ingress pins -1.2 ps); func TT: setup -35.0 ps, hold -3.2 ps; shift: setup met, hold as func (per lane and port group in the record) | run 19 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
-| Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 73,246 after the ECO stage, at `FIELD_SLOTS` = 3 | run 26 |
+| Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 73,376 after the ECO stage, at `FIELD_SLOTS` = 3 | run 29 |
 | Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857 and 53,185 after the clock tree (run 25); 41,968, 56,370 and 57,116 after the ECO stage before R24 (runs 16, 19) | runs 25, 16, 19 |
 | SLVT share | at most 28% of cells | lane 5.4% after the ECO stage (stage report, run 22); lane 5.42%, top 3.52%, total with four lanes 5.11%, routed (`flow/checks/slvt_share.tcl`, runs 15, 19) | runs 22, 15, 19 |
 | Lane outline | aspect 1.5, 48% starting utilization | 118.80 x 178.20 um die, aspect 1.5000, 48.19% at the floorplan | run 22, CI |
@@ -83,8 +80,8 @@ two port changes and after R24.
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
 | Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 19's final netlists (0 misses) | runs 15, 19, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
 | No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze; passes again with both port changes | `flow/checks/four_state.sh` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.65% VDD, 0.64% VSS; top 1.57% VDD, 1.32% VSS | runs 26, 19 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: FAIL on clock pin slew (93.9 ps at TT, 60 allowed, 61 pins of one leaf) and test enable slew (0.358 ns at 12 gate clones), 24 checks pass, slack, gatesim, DRC, LVS and IR drop among them; top: FAIL at run 19 (frozen netlist), open on slack, electrical and levels, failed on gatesim; `runs/signoff.csv` holds run 26's lane and run 19's top | runs 26, 19 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.62% VDD, 0.66% VSS; top 1.57% VDD, 1.32% VSS | runs 29, 19 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (run 29); top: FAIL at run 19 (frozen netlist), open on slack, electrical and levels, failed on gatesim; `runs/signoff.csv` holds run 29's lane and run 19's top | runs 29, 19 |
 
 ## What is open
 
@@ -93,8 +90,8 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
 - The top of the current netlist has no GDS yet. Run 28 routes it on run
   26's lane views (global route -53.8 ps, TNS -5.13 ns, hold -15.7 ps, no
   overflow); its detailed routing, ECO stage, GDS and sign-off follow in
-  the run record. Run 29's lane, if it signs off, changes the lane's views
-  again, so the top is to be laid out again on them.
+  the run record. Run 29's signed-off lane changes the lane's views, so
+  the top is to be laid out again on them.
 - The top's timing. On run 17's routes (frozen netlist), -87.1 ps setup and
   -12.0 ps hold after extraction; the ECO stage that repaired in full and
   routed every net again read -191.3 ps (run 19), and routing only the
@@ -132,15 +129,13 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   the capture register share no clock path. On the routed lane's views the
   worst was the `s_axis_tready` buffer tree into the input buffer's write
   enables (-26.2 ps at the clock tree, run 16).
-- The lane's sign-off. Run 26 (clock tree with gate clones of at most 16
-  registers on an ICGx5, memories on the nearest leaf) meets setup, hold
-  and static drop and fails clock pin slew at one register leaf that also
-  carried a register file, and test enable slew at 12 gate clones. Run 29
-  mends both in the ECO stage on run 26's routes (memory clock buffers,
-  repair_design margins); its first routed attempt missed hold by 21.9 ps
-  at FF into a register file on a BUFx4, and the attempt with a BUFx12 is
-  in its record. The clock tree stage now builds the memory buffers itself;
-  no lane has been built so from its clock tree.
+- The lane's build. The signed-off lane (run 29) is run 26's clock tree and
+  routes with ECO rounds run stage by stage in a checkout of their own; the
+  flow now places the memory clock buffers in the clock tree stage, and a
+  lane built so by `make` from its clock tree has not been made or signed
+  off. The ECO stage's route of only the changed nets stopped with
+  DRT-1231 and stayed at 107 violations on the retry (run 29, attempt a);
+  round 1 now routes every signal net again (about 40 minutes).
 - The top's clock tree is delayed at its root by about 180 to 255 ps so that
   the farthest lane, 535 um of repeated wire from the west clock port, can
   meet it (R20). The top's registers are then clocked most of a period late,
