@@ -343,14 +343,14 @@ record check holds later runs to them.
      - `27 <27_top_clock_tree_trials.rst>`__
    * - 28
      - top
-     - 71d7857, scripts ae9ea0e to c4cb584
-     - global route; detailed routing running
-     - -53.8 (global route)
-     - -5.13
-     - -15.7
+     - 71d7857, scripts ae9ea0e to bc16329
+     - routed, ECO (2 rounds; a third failed), GDS, sign-off (FAIL)
+     - -185.6
+     - -8.57
+     - -21.7
      - 0
-     - 
-     - 53,901
+     - 0
+     - 54,964
      - `28 <28_top_run26_views.rst>`__
    * - 29
      - lane

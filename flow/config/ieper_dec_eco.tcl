@@ -3,13 +3,16 @@
 # route stage does not repair (see the route settings): threshold voltage
 # swaps for setup, then hold and slew repair with only the changed nets
 # routed again.
-# Round 3 repairs in full (slew, setup and hold) on the extracted routes of
-# round 2 and routes the changed nets: round 2's hold and slew repair, timed
-# at -39.4 ps setup on its global routes, read -185.6 ps after detailed
-# routing (run 28), on long nets to lane 3's input buffer memory where its
-# changed nets were routed with 27 to 31 fF on BUFx2 drivers (slew up to
-# 268 ps at SS).
-set eco_rounds 3
+# Round 2's hold and slew repair, timed at -39.4 ps setup on its global
+# routes, read -185.6 ps after detailed routing (run 28): its repair_design
+# with margins put 665 buffers in 740 nets, and long nets to lane 3's input
+# buffer memory were routed with 27 to 31 fF on BUFx2 drivers (slew up to
+# 268 ps at SS). A third round that repaired in full on those extracted
+# routes (356 buffers in 536 nets, 309 cells resized, 78 hold buffers,
+# 1,024 nets changed; +0.2 ps on its global routes) stopped with DRT-1231 on
+# a splitter scan input, and its retry stayed at 436 violations, so the
+# stage keeps two rounds.
+set eco_rounds 2
 
 # Repair by threshold voltage swaps alone
 # The round swaps cells to another threshold voltage of the same layout and
@@ -35,9 +38,9 @@ set eco_rounds 3
 # few buffers are routed alone; the stage's retry on DRT-1231 destroys the
 # named nets' wires and routes again. The large repairs above were the ones
 # whose partial routes did not converge.
-set eco_reroute {none changed changed}
+set eco_reroute {none changed}
 set eco_setup_margins {0}
-set eco_setup_repair {0 0 1}
+set eco_setup_repair {0}
 # Threads for both rounds; round 2's detailed routing is most of the time.
 # Run 21's swaps ran at 4 threads.
 set eco_threads 14

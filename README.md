@@ -16,11 +16,14 @@ current netlist reads `SIGNOFF PASS dec_lane` (run 29: 27 checks pass, setup
 from run 26's clock tree and routes with three ECO rounds: memory clock pins
 on tree buffers of their own, repair with slew margins and every signal net
 routed again, threshold voltage swaps, and a hold round. The top of the
-current netlist is routed on run 26's lane views (run 28), which the signed
-lane replaces; its ECO stage and sign-off are in its run record, and it is
-to be laid out again on run 29's lane. The top's last whole sign-off before
-that is of the frozen netlist before R24 (run 19, FAIL). The RTL is frozen at
-317e278, with the two port changes after it.
+current netlist is routed, streamed to GDS and through a whole `signoff run
+--record` on run 26's lane (run 28): it fails setup by 185.6 ps (150
+endpoints, on the long nets to lane 3's input buffer after the ECO stage's
+second round), hold by 21.7 ps at FF, slew at 417 pins, port skew at one
+register, and the power source list's rebuild; 22 checks pass, the
+gate-level runs, LVS and static drop (1.60%) among them. The top is to be
+laid out again on run 29's signed-off lane. The RTL is frozen at 317e278,
+with the two port changes after it.
 
 ## RTL freeze
 
@@ -67,21 +70,21 @@ two port changes and after R24.
 |---|---|---|---|
 | Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.1 ps, TNS 0 after three ECO rounds, passed in sign-off | run 29 |
 | Hold, lane, every corner | no negative slack | +9.2 ps (record figure), met at every corner in sign-off | run 29 |
-| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -191.3 ps (553 of 23,472 endpoints, TNS -18.6 ns), output setup -41.1 ps, hold -11.2 ps at FF, in sign-off after the ECO stage; -87.1 ps and -12.0 ps on the routes before it (run 17) | run 19 |
+| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -185.6 ps (150 of 23,477 endpoints, TNS -8.57 ns), output setup -1.9 ps, hold -21.7 ps at FF, in sign-off after the ECO stage; -39.9 ps after round 1's threshold voltage swaps on the extracted routes | run 28 |
 | Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -235.0 ps (lane 3's schema port paths), hold -7.0 ps; func FF: hold -11.2 ps (lane 3's ingress pins -1.2 ps); func TT: setup -35.0 ps, hold -3.2 ps; shift: setup met, hold as func (per lane and port group in the record) | run 19 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 73,376 after the ECO stage, at `FIELD_SLOTS` = 3 | run 29 |
-| Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857 and 53,185 after the clock tree (run 25); 41,968, 56,370 and 57,116 after the ECO stage before R24 (runs 16, 19) | runs 25, 16, 19 |
-| SLVT share | at most 28% of cells | lane 5.4% after the ECO stage (stage report, run 22); lane 5.42%, top 3.52%, total with four lanes 5.11%, routed (`flow/checks/slvt_share.tcl`, runs 15, 19) | runs 22, 15, 19 |
+| Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857, 53,901 after the clock tree, 54,964 after the ECO stage | run 28 |
+| SLVT share | at most 28% of cells | lane 5.47%, top 3.85%, total with four lanes 5.22% (`flow/checks/slvt_share.tcl` on run 26's lane and run 28's top); lane 5.5% after the ECO stage (stage report, run 29) | runs 26, 28, 29 |
 | Lane outline | aspect 1.5, 48% starting utilization | 118.80 x 178.20 um die, aspect 1.5000, 48.19% at the floorplan | run 22, CI |
 | Lane pins and layers | all on the south edge, M1 to M6 | held by `flow/check_floorplan.tcl` on the routed lane (no signal wire above M6) | run 11 |
 | Top floorplan | lanes in a row along the north, channels at most 12 um | 517.37 x 282.96 um die, channels 9.98 to 10.02 um (floorplan report) | runs 16, 17 |
 | Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | `flow/checks/target_checks.sh`, RTL at the freeze and again with both port changes |
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
-| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 19's final netlists (0 misses) | runs 15, 19, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
-| No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze; passes again with both port changes | `flow/checks/four_state.sh` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.62% VDD, 0.66% VSS; top 1.57% VDD, 1.32% VSS | runs 29, 19 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (run 29); top: FAIL at run 19 (frozen netlist), open on slack, electrical and levels, failed on gatesim; `runs/signoff.csv` holds run 29's lane and run 19's top | runs 29, 19 |
+| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 28's final netlist with run 26's lane (0 misses, 249 s), chains balanced within one flop (`flow/check_floorplan.tcl`) | runs 15, 28, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
+| No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze; passes again on the RTL and on both synthesized netlists of 71d7857 (run 28's session) | `flow/checks/four_state.sh` |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.62% VDD, 0.66% VSS; top 1.60% VDD, 1.41% VSS (read with the earlier power source list, see run 28) | runs 29, 28 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (run 29); top: FAIL (run 28), open on slack, electrical and levels, failed on clocks (port skew at one register), rebuilt (power source list) and gatesim (a pending row that passed); `runs/signoff.csv` holds run 29's lane and run 28's top | runs 29, 28 |
 
 ## What is open
 
