@@ -136,9 +136,14 @@ Sign-off
                       hold/shift/SS: -0.01516 ns, scan_in[3] to u_lane0/scan_in[3]
    FAIL  clocks       port_skew/func/SS/clk: 0.06677 ns (at most 0.04715),
                       u_flush_merger.u_output_fifo.pop_q at 0.6584, mean 0.5916; 1 of 1606 port registers over
+   OPEN  levels       fail dec_lane: build/signoff/dec_lane/report.json says FAIL (run 26's lane)
    PASS  lock, size, placement, structure, bench, grid, crossings, equiv, design,
          coverage, parasitics, corners, macros, power, rtl, constrained,
-         exceptions, sdc, ir, mutants, routing, lvs
+         exceptions, sdc, ir, mutants, routing, lvs, drc (1,709 s), goals
+   figures: setup_slack_ns=-0.18559 hold_slack_ns=-0.021741 power_mw=356.71
+            cell_area_um2=7943.4 wire_length_um=9.5237e+05 timed_endpoints=48093
+   SIGNOFF FAIL ieper_dec (not signed off): 24 passed; failed: gatesim, clocks,
+   rebuilt; open: slack, electrical, levels
 
 - The gate-level runs on the top's final netlist now pass (23 items); the
   pending row of run 19 is removed.
@@ -146,3 +151,31 @@ Sign-off
   grid stage and holds VSS points at x = 500.4 to 511.6 um that the current
   grid stage no longer writes. The IR check of this run read the committed
   list; the list is now the grid stage's own.
+- Static drop 1.60% on VDD and 1.41% on VSS (2.0% allowed).
+- ``runs/signoff.csv`` holds this run's top figures.
+
+Own checks on this layout (run 26's lane in place)
+--------------------------------------------------
+
+- ``make scan-shift``: 5 chains, 0 misses, 249 s.
+- ``make four-state``: passes on the RTL and on both synthesized netlists.
+- ``make slvt-share``: lane 5.47%, top 3.85%, total 5.22%.
+- ``make check-floorplan LEVEL=ieper_dec``: passes (chains balanced within
+  one flop, 10,042 scan flops on 5 chains).
+- ``make flat-timing`` (each level's sign-off netlist and SPEF, every lane
+  instance with its own SPEF): FAIL in every run. Whole design, setup and
+  hold in ps:
+
+  .. code-block:: text
+
+     func  SS  setup -185.6  hold   +1.7
+     shift SS  setup +717.9  hold   -6.7
+     func  FF  setup +163.0  hold  -21.7
+     shift FF  setup +833.9  hold  -21.7
+     func  TT  setup  +63.3  hold   -8.1
+     shift TT  setup +792.9  hold   -8.1
+
+  Per lane at func SS (lanes 0 to 3), the worst setup by port group:
+  inside 2.5, 2.5, -32.7, -108.6; schema 578.5, 485.8, -32.7, -108.6;
+  flush -77.3, -29.8, 168.5, 345.0. Lane 3, the farthest from the schema
+  controller and the splitter, takes the longest port paths.

@@ -15,16 +15,16 @@ dec_lane,timed_endpoints,43802
 dec_lane,wire_length_um,492335
 ieper_dec,bench_cycles,5787
 ieper_dec,bench_values_per_kcycle,7693
-ieper_dec,cell_area_um2,8091.77
-ieper_dec,core_area_um2,146117
-ieper_dec,die_area_um2,146396
+ieper_dec,cell_area_um2,7943.4
+ieper_dec,core_area_um2,144394
+ieper_dec,die_area_um2,144672
 ieper_dec,excepted_endpoints,322
 ieper_dec,exceptions,19
-ieper_dec,hold_slack_ns,-0.011164
+ieper_dec,hold_slack_ns,-0.021741
 ieper_dec,max_delays_ns,0.943
 ieper_dec,period_ns,0.943
-ieper_dec,power_mw,353.962
-ieper_dec,setup_slack_ns,-0.191313
-ieper_dec,synth_cells,41968
-ieper_dec,timed_endpoints,48083
-ieper_dec,wire_length_um,912248
+ieper_dec,power_mw,356.711
+ieper_dec,setup_slack_ns,-0.185592
+ieper_dec,synth_cells,41980
+ieper_dec,timed_endpoints,48093
+ieper_dec,wire_length_um,952368

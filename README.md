@@ -20,8 +20,8 @@ current netlist is routed, streamed to GDS and through a whole `signoff run
 --record` on run 26's lane (run 28): it fails setup by 185.6 ps (150
 endpoints, on the long nets to lane 3's input buffer after the ECO stage's
 second round), hold by 21.7 ps at FF, slew at 417 pins, port skew at one
-register, and the power source list's rebuild; 22 checks pass, the
-gate-level runs, LVS and static drop (1.60%) among them. The top is to be
+register, and the power source list's rebuild; 24 checks pass, the
+gate-level runs, DRC, LVS and static drop (1.60%) among them. The top is to be
 laid out again on run 29's signed-off lane. The RTL is frozen at 317e278,
 with the two port changes after it.
 
@@ -71,7 +71,7 @@ two port changes and after R24.
 | Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.1 ps, TNS 0 after three ECO rounds, passed in sign-off | run 29 |
 | Hold, lane, every corner | no negative slack | +9.2 ps (record figure), met at every corner in sign-off | run 29 |
 | Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -185.6 ps (150 of 23,477 endpoints, TNS -8.57 ns), output setup -1.9 ps, hold -21.7 ps at FF, in sign-off after the ECO stage; -39.9 ps after round 1's threshold voltage swaps on the extracted routes | run 28 |
-| Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -235.0 ps (lane 3's schema port paths), hold -7.0 ps; func FF: hold -11.2 ps (lane 3's ingress pins -1.2 ps); func TT: setup -35.0 ps, hold -3.2 ps; shift: setup met, hold as func (per lane and port group in the record) | run 19 |
+| Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -185.6 ps (top), lanes 2 and 3 at -32.7 and -108.6 ps on their schema port paths, lane 0 at -77.3 ps on its flush ports, hold +1.7 ps; func FF: hold -21.7 ps; func TT: setup +63.3 ps, hold -8.1 ps; shift: setup met, hold -6.7 ps (SS), -21.7 ps (FF), -8.1 ps (TT) (per lane and port group in the record) | run 28 with run 26's lane |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 73,376 after the ECO stage, at `FIELD_SLOTS` = 3 | run 29 |
 | Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857, 53,901 after the clock tree, 54,964 after the ECO stage | run 28 |
