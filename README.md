@@ -90,19 +90,17 @@ two port changes and after R24.
 
 Every item that signoff fails stands in `signoff/pending` with its figure.
 
-- The top of the current netlist has no GDS yet. Run 28 routes it on run
-  26's lane views (global route -53.8 ps, TNS -5.13 ns, hold -15.7 ps, no
-  overflow); its detailed routing, ECO stage, GDS and sign-off follow in
-  the run record. Run 29's signed-off lane changes the lane's views, so
-  the top is to be laid out again on them.
-- The top's timing. On run 17's routes (frozen netlist), -87.1 ps setup and
-  -12.0 ps hold after extraction; the ECO stage that repaired in full and
-  routed every net again read -191.3 ps (run 19), and routing only the
-  changed nets of such a repair did not converge (DRT-1231, then thousands
-  of violations). The ECO stage now swaps threshold voltages in round 1
-  (run 21's trial on run 17's routes: -87.1 ps to -33.6 ps, no wire
-  changed) and repairs hold and slew in round 2, routing only the changed
-  nets; round 2 has not run at the top.
+- The top's layout (run 28) holds run 26's lane, not the signed-off lane of
+  run 29, whose views differ; the top is to be laid out again on them.
+- The top's timing. Run 28's detailed routes read -83.3 ps after
+  extraction; round 1's threshold voltage swaps took them to -39.9 ps, and
+  round 2's hold and slew repair, timed at -39.4 ps on its global routes,
+  read -185.6 ps once its 2,177 changed nets were routed (long nets to lane
+  3's input buffer memory on BUFx2 repeaters). A third round of full repair
+  on those routes stopped with DRT-1231 and stuck at 436 violations, as the
+  changed-net routes of runs 17 and 19 did. Routing every signal net again
+  on the round's global routes with the clock wires kept (the lane's round
+  1, about 40 minutes there) has not been tried at the top.
 - Hold after the top's clock tree. The repair after the tree stops with
   RSZ-0064 (run 25: -71.7 ps; with 100 passes, -121.2 ps in run 27); the
   flow now mends what it leaves with delay buffers in front of the
