@@ -87,6 +87,14 @@ set scan_chains {
 # area, so setup repair may fill it further than the lane.
 set repair_max_utilization 90
 set place_density 0.60
+# Setup repair keeps a margin against the clock tree and the routes, and
+# repair_design the ECO stage's slew and capacitance margins. Run 28 went
+# from -1.9 ps at placement to -30.8 ps after the clock tree's repair and
+# -53.8 ps on its global routes, and its write data trunks to the far
+# ingress buffers ran on BUFx2 repeaters at up to 268 ps of slew after
+# detailed routing.
+set place_setup_margin 10
+set place_repair_design_options {-slew_margin 20 -cap_margin 10}
 set place_padding 1
 set routing_layers {M2 M7}
 set clock_layers {M4 M6}

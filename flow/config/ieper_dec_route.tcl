@@ -6,6 +6,15 @@ set hardened_blocks {dec_lane}
 set clock_ports {clk reg_clk}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree builder splits each region's sinks between two branches with at
+# most 0.6 of them on either side by default. The strip's registers crowd
+# its west half, so on run 28 whole leaves of the splitter and the lane 1
+# reader at x = 130 to 193 um hung on a branch at x = 393 um behind a
+# long-wire buffer, at 741 to 768 ps against a mean of 670 ps. At 0.8, on
+# run 28's placement, the free registers' latest arrival fell from 775.8 to
+# 701.1 ps before repair and the 5% to 95% spread of all clk registers from
+# 76 to 62 ps.
+set clock_unbalance_ratio 0.8
 # Hold is repaired after the tree to 5 ps. Run 17 did so and read -4.8 ps
 # at FF on its global routes (run 16) and -12.0 ps after detailed routing
 # and extraction. A margin of 20 ps, tried on early lane views (run 23),
@@ -28,6 +37,18 @@ set hold_repair_passes 100
 set hold_mend_rounds 12
 set hold_mend_cell BUFx2_ASAP7_75t_R
 set hold_mend_setup_floor 100
+# After legalization, hold buffers leave failing setup paths where their
+# output keeps 25 ps more hold slack than the margin (hold_mend.tcl). Run
+# 30's first clock tree stage read -15.1 ps of setup before legalizing its
+# 6,406 hold buffers and -105.1 ps after. In a scratch session on that
+# stage's database, 42 buffers went, setup rose to -33.9 ps and hold stayed
+# at -1.3 ps.
+set hold_trim_buffer_ps 25
+# Scan inputs get delay buffers in shift mode up to 30 ps of hold slack on
+# the estimated routes: run 28 read -15.2 ps at sign-off from scan_in[3] to
+# lane 0, where the same paths read +10.8 ps on estimates after the clock
+# tree on run 28's placement.
+set scan_hold_margin 30
 # Far clock sinks move to their nearest leaf after the tree is built (see
 # cts.tcl): 19 pins on run 17's routes were 60 to 90.7 um from their buffer,
 # where the tree builder's clusters are 30 um across.
@@ -84,3 +105,11 @@ set route_threads 14
 # Each memory's clock pins take a buffer of their own at the level of the
 # leaf that the clock tree stage hangs them on (memory_clock.tcl).
 set memory_clock_cell BUFx4_ASAP7_75t_L
+# Each memory buffer then moves to the tree net nearest in arrival to the
+# registers within 60 um of it. On run 28's placement this took the latest
+# memory from 771.7 to 699.4 ps, and the hold repair after the tree left
+# -2.6 ps of hold with 53,398 cells (run 28: -30.3 ps, 53,901 cells).
+set memory_clock_balance_um 60
+# Setup repair after the tree keeps 10 ps for the routes: run 28 lost 23 ps
+# from this stage to its global routes.
+set cts_setup_margin 10

@@ -66,7 +66,11 @@ foreach inst [$block getInsts] {
 # left out, because the tree builder finds no layout for the inverter that it
 # picks for them.
 set root_nets [lmap port $clock_ports {[[$block findBTerm $port] getNet] getName}]
-clock_tree_synthesis \
+set tree_options {}
+if {[info exists clock_unbalance_ratio]} {
+  lappend tree_options -clustering_unbalance_ratio $clock_unbalance_ratio
+}
+clock_tree_synthesis {*}$tree_options \
   -clk_nets $root_nets \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
@@ -197,6 +201,15 @@ if {[info exists clock_sink_max_um]} {
   estimate_parasitics -placement
 }
 
+# Balance the memory clock buffers to their neighbours
+# Where the level's route settings ask, each memory's own buffer moves to
+# the tree net that clocks it nearest the registers around it
+# (memory_clock.tcl).
+if {[info exists memory_clock_cell] && [info exists memory_clock_balance_um]} {
+  memory_clock_balance $memory_clock_balance_um
+  estimate_parasitics -placement
+}
+
 # Report the tree before repair
 source flow/scripts/clock_report.tcl
 arrival_summary $reports/5_cts_arrival_before_repair.txt
@@ -237,8 +250,18 @@ proc hold_mend_stage {} {
   }
   hold_mend $hold_margin $hold_mend_setup_floor $hold_mend_cell $hold_mend_rounds {estimate_parasitics -placement}
 }
+if {![info exists cts_setup_margin]} {
+  set cts_setup_margin 0
+}
+proc hold_trim_stage {} {
+  global hold_margin hold_trim_buffer_ps
+  if {![info exists hold_trim_buffer_ps]} {
+    return
+  }
+  hold_trim $hold_margin $hold_trim_buffer_ps 10 {estimate_parasitics -placement}
+}
 foreach command [list \
-    [list repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization] \
+    [list repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $repair_max_utilization] \
     [list keep_references 0] \
     [list repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization {*}$hold_repair_options] \
     [list hold_mend_stage] \
@@ -253,6 +276,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Trim hold buffers from failing setup paths
+# Legalization moves the thousands of new hold buffers, and a path can then
+# hold more of them than its hold needs (hold_mend.tcl). Only removals
+# follow, so nothing needs legalizing again.
+estimate_parasitics -placement
+keep_references 0
+hold_trim_stage
+keep_references 1
+
 # Report timing and area
 estimate_parasitics -placement
 set stage 5_cts
@@ -262,6 +294,15 @@ utl::redirectFileBegin $reports/5_cts_clock.txt
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 utl::redirectFileEnd
+
+# Mend scan input hold in shift mode
+# Last, since the shift constraints stay loaded (hold_mend.tcl). The
+# reports above leave out these few buffers.
+if {[info exists scan_hold_margin]} {
+  scan_input_hold_mend $scan_hold_margin $hold_mend_cell 6 {estimate_parasitics -placement} $sdc_shift
+  detailed_placement
+  check_placement -verbose
+}
 
 # Write the database
 write_db $build/5_cts.odb

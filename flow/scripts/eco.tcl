@@ -372,6 +372,17 @@ set cells_before [dict size $masters]
 set cells_after [llength [$block getInsts]]
 puts "eco: [llength $locked] cells held in place, $cells_before cells before repair, $cells_after after"
 
+# Trim hold buffers from failing setup paths
+# Legalization moves the new buffers, and a path can then hold more of them
+# than its hold needs. Where the level's route settings ask, those with hold
+# to spare go again (hold_mend.tcl).
+if {$setup_repair && [info exists hold_trim_buffer_ps]} {
+  source flow/scripts/hold_mend.tcl
+  keep_references 0
+  hold_trim $eco_hold_margin $hold_trim_buffer_ps 10 {}
+  keep_references 1
+}
+
 # Destroy the wires of nets whose pins changed or moved
 set pins_after [net_pins $block]
 set changed_nets {}

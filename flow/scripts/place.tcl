@@ -87,7 +87,10 @@ foreach port $released {
 }
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+if {![info exists place_repair_design_options]} {
+  set place_repair_design_options {}
+}
+repair_design {*}$place_repair_design_options
 foreach port $released {
   set_case_analysis 0 $port
 }
@@ -117,8 +120,13 @@ detailed_placement
 # Repair setup and legalize again
 # Sizing and the threshold swaps are judged here, at placement, so the
 # trial timing stands for what the logic can reach and not for the mapper.
+# A level's settings may ask for a margin (place_setup_margin) against
+# what the clock tree and the routes take later.
+if {![info exists place_setup_margin]} {
+  set place_setup_margin 0
+}
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $place_setup_margin -max_utilization $repair_max_utilization
 detailed_placement
 optimize_mirroring
 check_placement -verbose
