@@ -44,6 +44,9 @@ set hold_mend_setup_floor 100
 # stage's database, 42 buffers went, setup rose to -33.9 ps and hold stayed
 # at -1.3 ps.
 set hold_trim_buffer_ps 25
+# The scan chains are ordered again by clock net once the tree stands
+# (scan_reorder.tcl).
+set scan_reorder 1
 # Scan inputs get delay buffers in shift mode up to 30 ps of hold slack on
 # the estimated routes: run 28 read -15.2 ps at sign-off from scan_in[3] to
 # lane 0, where the same paths read +10.8 ps on estimates after the clock

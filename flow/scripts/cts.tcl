@@ -210,6 +210,18 @@ if {[info exists memory_clock_cell] && [info exists memory_clock_balance_um]} {
   estimate_parasitics -placement
 }
 
+# Order the scan chains by clock net
+# Where the level's route settings ask, each chain's flops follow each other
+# by the net on their clock pin (scan_reorder.tcl), so that few scan links
+# cross between leaves before the hold repair.
+if {[info exists scan_reorder] && $scan_reorder} {
+  source flow/scripts/scan_reorder.tcl
+  keep_references 0
+  scan_reorder $scan_chains
+  keep_references 1
+  estimate_parasitics -placement
+}
+
 # Report the tree before repair
 source flow/scripts/clock_report.tcl
 arrival_summary $reports/5_cts_arrival_before_repair.txt

@@ -1,0 +1,129 @@
+# Scan chain order by clock leaf
+
+# Reorder each chain so that flops on one clock net follow each other
+# The chains are stitched by location before the clock tree, so most links
+# join flops on different leaves or gates, and the skew between them turns
+# into hold misses on the scan inputs: run 30's clock tree stage repaired
+# 3,834 hold endpoints, about half of them scan inputs, with 6,406 buffers,
+# and the strip's centre then ran out of horizontal tracks in global
+# routing. Each chain keeps its flops, head and tail; its flops are grouped
+# by the net on their clock pin, the groups are taken along the same
+# serpentine of 10 um bands as the stitch, by their centre, and each
+# group's flops along it too.
+proc scan_chain_members {block head tail} {
+  # Walk back from the tail's buffer to the head; buffers between two flops
+  # are links, and those next to the head or the tail stay where they are
+  set tail_driver [[[$block findBTerm $tail] getNet] getFirstOutput]
+  set tail_buffer [$tail_driver getInst]
+  set net [[$tail_buffer findITerm A] getNet]
+  set members {}
+  set pending {}
+  set links {}
+  set tail_side {}
+  for {set count 0} {$count < 100000} {incr count} {
+    set driver [$net getFirstOutput]
+    if {[llength [$net getBTerms]] > 0 || $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[llength $members] == 0} {
+        set tail_side $pending
+      } else {
+        lappend links {*}$pending
+      }
+      set pending {}
+      lappend members $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[string match BUF* $master]} {
+      lappend pending $inst
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "scan reorder: chain to $tail passes [$inst getName] ($master)"
+    }
+  }
+  if {[llength $members] == 0} {
+    error "scan reorder: chain to $tail holds no flops"
+  }
+  set head_net [[[lindex $members end] findITerm SI] getNet]
+  return [list [lreverse $members] $head_net $links $tail_side $tail_buffer]
+}
+
+proc serpentine {items band_height} {
+  # items: {x y payload}
+  set keyed {}
+  foreach item $items {
+    lassign $item x y payload
+    set band [expr {int($y / $band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $payload]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc scan_reorder {chains} {
+  set block [ord::get_db_block]
+  set band_height [expr {10.0 * [$block getDbUnitsPerMicron]}]
+  foreach chain $chains {
+    lassign $chain head tail clock
+    lassign [scan_chain_members $block $head $tail] members head_net links tail_side tail_buffer
+
+    # Group by clock net and order
+    set groups {}
+    foreach inst $members {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centres {}
+    dict for {net insts} $groups {
+      set sx 0.0
+      set sy 0.0
+      set items {}
+      foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend items [list $x $y $inst]
+      }
+      set n [llength $insts]
+      lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}] [serpentine $items $band_height]]
+    }
+    set order [concat {*}[serpentine $centres $band_height]]
+    if {[string match *first_stage* [[lindex $order end] getName]]} {
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+
+    # Connect in the new order
+    set links_before 0
+    set previous ""
+    foreach inst $members {
+      if {$previous ne "" && [[[$inst findITerm CLK] getNet] getName] ne [[[$previous findITerm CLK] getNet] getName]} {
+        incr links_before
+      }
+      set previous $inst
+    }
+    set net $head_net
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    set tail_input [$tail_buffer findITerm A]
+    if {[llength $tail_side] > 0} {
+      set tail_input [[lindex $tail_side end] findITerm A]
+    }
+    $tail_input disconnect
+    $tail_input connect $net
+
+    # Take out the buffers of the old links; the repair after the tree
+    # buffers the new links where they need it
+    foreach buffer $links {
+      set output_net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$output_net ne "NULL" && [llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
+        odb::dbNet_destroy $output_net
+      }
+    }
+    puts "scan reorder: $head to $tail, [llength $order] flops on [dict size $groups] clock nets, $links_before links between clock nets before and [expr {[dict size $groups] - 1}] after, [llength $links] link buffers taken out"
+  }
+}
