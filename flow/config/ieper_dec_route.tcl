@@ -63,7 +63,11 @@ set clock_leaf_max_sinks 24
 # legs take the upper layers. With the default assignment, the clock tree of
 # run 13 read -456.6 ps setup and -161.1 ps hold on its global routes before
 # repair, and -92.5 ps and -7.4 ps with it.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M4 to M7 keep 0.15: run 30's clock tree database stayed in overflow past
+# 53 of the 100 extra iterations (32 minutes) at 0.25 on every layer, and
+# converged in 7 minutes with 0.15 above M3 (scratch session), as run 28's
+# placement did at 0.25.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set global_route_options {-resistance_aware}
 
 # Row fill
