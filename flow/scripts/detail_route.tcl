@@ -28,7 +28,29 @@ detailed_route \
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 write_db $build/5_2_route.odb
-if {$violations > 0} {
+
+# Stop on violations
+# Where the level's first ECO round routes every signal net again, a few
+# signal net violations are left to it, and that round stops on any that
+# remain. Run 30's top kept one M3 spacing violation from its 14th to its
+# last iteration, about 45 minutes.
+source flow/config/$::env(LEVEL)_eco.tcl
+set tolerated 0
+if {[info exists eco_reroute] && [lindex $eco_reroute 0] eq "wires" && $violations <= 10} {
+  set tolerated 1
+  foreach line [split [read [set channel [open $reports/5_2_route_drc.rpt]]] \n] {
+    foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [[ord::get_db_block] findNet $net_name]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        set tolerated 0
+      }
+    }
+  }
+  close $channel
+}
+if {$violations > 0 && $tolerated} {
+  puts "route: $violations violations on signal nets left to the first ECO round, which routes every signal net again"
+} elseif {$violations > 0} {
   error "route: $violations routing violations, see $reports/5_2_route_drc.rpt"
 }
 check_antennas
