@@ -363,3 +363,14 @@ record check holds later runs to them.
      - 0
      - 73,376
      - `29 <29_lane_memory_buffers_eco.rst>`__
+   * - 30
+     - top
+     - 71d7857, scripts 26ecdc1 to a4aa968
+     - routed, extracted; ECO round 1 repaired (-11.3 ps on its global routes); later rounds, GDS and sign-off not finished
+     - -85.0
+     - -5.03
+     - -22.3
+     - 0
+     - 0
+     - 51,362
+     - `30 <30_top_run29_views.rst>`__

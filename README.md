@@ -15,15 +15,17 @@ current netlist reads `SIGNOFF PASS dec_lane` (run 29: 27 checks pass, setup
 +2.1 ps, hold +9.2 ps, clock pin slew 58.7 ps at TT, static drop 0.66%),
 from run 26's clock tree and routes with three ECO rounds: memory clock pins
 on tree buffers of their own, repair with slew margins and every signal net
-routed again, threshold voltage swaps, and a hold round. The top of the
-current netlist is routed, streamed to GDS and through a whole `signoff run
---record` on run 26's lane (run 28): it fails setup by 185.6 ps (150
-endpoints, on the long nets to lane 3's input buffer after the ECO stage's
-second round), hold by 21.7 ps at FF, slew at 417 pins, port skew at one
-register, and the power source list's rebuild; 24 checks pass, the
-gate-level runs, DRC, LVS and static drop (1.60%) among them. The top is to be
-laid out again on run 29's signed-off lane. The RTL is frozen at 317e278,
-with the two port changes after it.
+routed again, threshold voltage swaps, and a hold round. The top's last
+whole sign-off is run 28's, on run 26's lane: it fails setup by 185.6 ps,
+hold by 21.7 ps at FF, slew at 417 pins and port skew at one register (24
+checks pass, DRC, LVS and static drop among them). Run 30 lays the top out
+again on run 29's lane with a rebuilt clock tree stage (branches split by
+location, memory clocks balanced to their neighbours, scan chains ordered
+by clock net, hold buffers trimmed from failing setup paths): it routes
+clean at -85.0 ps after extraction (run 28: -83.3 ps), and its ECO stage's
+first round reads -11.3 ps on its global routes; its later rounds, GDS and
+sign-off were not finished when this was written. The RTL is frozen at
+317e278, with the two port changes after it.
 
 ## RTL freeze
 
@@ -90,41 +92,34 @@ two port changes and after R24.
 
 Every item that signoff fails stands in `signoff/pending` with its figure.
 
-- The top's layout (run 28) holds run 26's lane, not the signed-off lane of
-  run 29, whose views differ; the top is to be laid out again on them.
-- The top's timing. Run 28's detailed routes read -83.3 ps after
-  extraction; round 1's threshold voltage swaps took them to -39.9 ps, and
-  round 2's hold and slew repair, timed at -39.4 ps on its global routes,
-  read -185.6 ps once its 2,177 changed nets were routed (long nets to lane
-  3's input buffer memory on BUFx2 repeaters). A third round of full repair
-  on those routes stopped with DRT-1231 and stuck at 436 violations, as the
-  changed-net routes of runs 17 and 19 did. Routing every signal net again
-  on the round's global routes with the clock wires kept (the lane's round
-  1, about 40 minutes there) has not been tried at the top.
-- Hold after the top's clock tree. The repair after the tree stops with
-  RSZ-0064 (run 25: -71.7 ps; with 100 passes, -121.2 ps in run 27); the
-  flow now mends what it leaves with delay buffers in front of the
-  endpoints that have setup slack to spare (`flow/scripts/hold_mend.tcl`,
-  about 1,400 to 1,600 BUFx2), and 5 endpoints with less than 100 ps of
-  setup slack stay at up to -30.3 ps at FF (run 28). Whole register leaves
-  of the tree arrive up to 100 ps after the mean (run 28); smaller gate
-  clones and tighter clustering of the gates made it worse (run 27). A
-  balance of the tree's late leaves is not in the flow.
-- Skew in the top's clock tree costs most of the remaining setup paths: the
-  worst launches from the output bank's select registers at 700 ps and
-  captures at the bank data at 607 ps (run 19); at global route on run 22's
-  views, the input `s_axis_tkeep[4]` into the splitter misses by 69.7 ps at
-  a register clocked at 561.8 ps (run 25), and on run 26's views the
-  splitter's input paths miss by up to 53.8 ps (run 28).
-- The gate-level run on the top's final netlist failed from its third random
-  start on lane 3's flush buffer assertion (run 19). The checks now arm only
-  after 8 cycles of reset (R24); sign-off's gate-level check passes at the
-  lane (run 22) and has not run at the top on a netlist of the new synthesis.
-- Slew on the top: 817 pins over 0.32 ns at SS after run 19's reroute, up to
-  0.84 ns at the test enables of the merger's input register gates. The
-  flow now splits the tie cells at the floorplan and releases test_mode for
-  repair, whose nets held the worst pins of run 17; not yet measured at
-  sign-off.
+- The top's layout and sign-off on run 29's lane. Run 30 reached the ECO
+  stage's first round, whose every signal net is routed again in detail
+  (about 45 minutes at 14 threads); its swap and hold rounds, the final
+  stage, GDS, `signoff run` and flat timing on it have not run. Until they
+  do, the top's sign-off figures are run 28's, on run 26's lane.
+- The segment table's write data to lane 3's ingress buffers. After run
+  30's detailed routing it still carries the worst paths (-85.0 ps), on
+  placement repeaters of BUFx2 and BUFx3 driving 33 to 46 fF and with lane
+  3's first memory clocked about 63 ps ahead of the launch; the ECO stage
+  repairs it by sizing and buffering.
+- Hold after the top's clock tree. Run 30's stage repaired 1,808 endpoints
+  with 3,110 buffers and mended 434 more, and ended at -9.9 ps (run 28:
+  3,741 endpoints, -30.3 ps). Legalizing the hold buffers costs setup (run
+  30's first stage: -15.1 ps before, -105.1 ps after), which the hold trim
+  recovers only where hold is to spare.
+- Skew in the top's clock tree. With the branches split at up to 0.8 of a
+  region's sinks, the latest free register before repair fell from 775.8 to
+  701.1 ps (run 28's placement); the clock gates still spread over about
+  110 ps, and moving the outlying gates to other leaves made it worse
+  (trial E, run 30's record).
+- Slew on the top: 417 pins over 0.32 ns at SS in run 28's sign-off, up to
+  0.616 ns, on the nets that its ECO round 2 buffered and routed alone. Run
+  30's ECO stage routes every signal net again after its repair, as the
+  lane's does.
+- Shift-mode hold from the scan inputs: -15.2 ps at SS from `scan_in[3]`
+  to lane 0 in run 28's sign-off. The clock tree stage now mends it under
+  the shift constraints (one buffer in run 30, +44.3 ps on estimates); not
+  yet measured at sign-off.
 - The top's input port paths lose about 110 ps to the derates on its clock
   latency of about 700 ps, since the input delay's reference register and
   the capture register share no clock path. On the routed lane's views the
