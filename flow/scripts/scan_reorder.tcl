@@ -115,15 +115,23 @@ proc scan_reorder {chains} {
     $tail_input disconnect
     $tail_input connect $net
 
-    # Take out the buffers of the old links; the repair after the tree
-    # buffers the new links where they need it
+    # Take out the buffers of the old links that drive nothing now
+    # A link buffer can also drive functional loads of the flop before it,
+    # and those stay. Taking them out with the rest left 13 nets undriven
+    # in run 30, which its sign-off found. The buffers nearest the tail go
+    # first, so that a chain of them empties from its end.
+    set removed 0
     foreach buffer $links {
       set output_net [[$buffer findITerm Y] getNet]
+      if {$output_net ne "NULL" && ([llength [$output_net getITerms]] > 1 || [llength [$output_net getBTerms]] > 0)} {
+        continue
+      }
       odb::dbInst_destroy $buffer
-      if {$output_net ne "NULL" && [llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
+      if {$output_net ne "NULL"} {
         odb::dbNet_destroy $output_net
       }
+      incr removed
     }
-    puts "scan reorder: $head to $tail, [llength $order] flops on [dict size $groups] clock nets, $links_before links between clock nets before and [expr {[dict size $groups] - 1}] after, [llength $links] link buffers taken out"
+    puts "scan reorder: $head to $tail, [llength $order] flops on [dict size $groups] clock nets, $links_before links between clock nets before and [expr {[dict size $groups] - 1}] after, $removed of [llength $links] link buffers taken out"
   }
 }
