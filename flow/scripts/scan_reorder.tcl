@@ -88,9 +88,20 @@ proc scan_reorder {chains} {
       lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}] [serpentine $items $band_height]]
     }
     set order [concat {*}[serpentine $centres $band_height]]
-    if {[string match *first_stage* [[lindex $order end] getName]]} {
-      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    # End on a flop that is no synchronizer input: a first stage, or a
+    # reset synchronizer's clear or release stage 0, whose asynchronous
+    # input the scan shift check counts too (chain 4 of run 30 ended on
+    # u_reg_reset_sync.release_stage[0])
+    set pattern {first_stage|clear_stage\\\[0\\\]|release_stage\\\[0\\\]|clear_stage\[0\]|release_stage\[0\]}
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+      if {![regexp $pattern [[lindex $order $last] getName]]} {
+        break
+      }
     }
+    if {$last < 0} {
+      error "scan reorder: chain to $tail holds only synchronizer inputs"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     # Connect in the new order
     set links_before 0
