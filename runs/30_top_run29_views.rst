@@ -200,3 +200,122 @@ routes:
 
    eco: after ss wns_ps -11.3 tns_ps -19.5 worst_hold_ps 7.6
    eco: after ff wns_ps 160.8 tns_ps 0.0 worst_hold_ps 5.0
+
+Routed again in detail on those global routes (0 violations after about 40
+minutes at 14 threads), the block read far worse after extraction than on
+its global routes, and worse than after the route stage:
+
+.. code-block:: text
+
+   eco: round 2, before ss wns_ps -244.2 tns_ps -31804.7 worst_hold_ps 8.8
+   eco: round 2, before ff wns_ps 168.5 tns_ps 0.0 worst_hold_ps -8.7
+
+   unit                                 endpoints   worst_ps       tns_ps
+   u_flush_merger.u_output_fifo                28     -168.9      -1179.9
+   u_record_ingress.g_lane[3]                 274     -244.2     -29380.2
+   u_record_ingress.u_segments                 35      -36.5       -194.0
+   u_record_ingress.u_splitter                 11     -142.2      -1044.7
+
+The write data trunk to lane 3 now ran through the long-wire buffers that
+round 1's ``repair_design`` had added (``wire23439``, ``wire23323``):
+BUFx2 driving 30.6 and 31.6 fF at 210 to 214 ps of slew, between placement
+repeaters of the same size. What the round timed at -11.3 ps on its global
+routes came out 233 ps worse once routed, as the whole reroute of run 19
+did (-191.3 ps). Round 1 of the lane's recipe does not carry over to the
+top's long trunks.
+
+Round 2 swapped 1,073 cells to another threshold voltage in three passes:
+-127.7 ps, TNS -1.36 ns. Round 3 repaired hold (63 buffers) and slew (330
+buffers in 441 nets) and routed its 792 changed nets in six iterations to 0
+violations; on its global routes it read -127.7 ps, TNS -1.00 ns, hold
++5.0 ps at FF, with 52,605 cells and 6.2% SLVT.
+
+Final stage, extracted: WNS -147.7 ps, TNS -8.36 ns, hold +2.6 ps, 52,605
+cells, 6.2% SLVT.
+
+.. image:: img/ieper_dec_final_run30.png
+   :width: 600
+   :alt: Top after the final stage, run 30
+
+.. code-block:: text
+
+   unit                                 endpoints   worst_ps       tns_ps
+   u_flush_merger.u_output_fifo                60     -147.7      -2803.1
+   u_record_ingress.g_lane[3]                 119     -128.3      -4763.8
+   u_record_ingress.u_segments                 10      -38.1       -139.8
+   u_record_ingress.u_splitter                 10     -127.7       -652.0
+
+The worst path now runs from the merger's ``half0_select[0]`` to an output
+FIFO entry through round 1's long-wire buffers (``wire24371``,
+``wire23597``, ``wire24223``: BUFx2 at 24 to 33 fF, 164 to 220 ps of slew).
+
+Sign-off
+--------
+
+``signoff run signoff/ieper_dec.toml --record`` (about 25 minutes, DRC
+1,412 s):
+
+.. code-block:: text
+
+   FAIL  structure    fail undriven: 13 undriven nets and pins not listed under [[allow]]
+                      what = "undriven": _48613_.A1, _64004_.A, _64005_.A, place14776.A,
+                      place14781.A and 8 more
+   ERROR power, ir    the workload test=workload fails on the final netlist
+   FAIL  equiv        2230 of 10048 registers' next states differ from the synthesised netlist
+   FAIL  gatesim      11 of 22 items passed (every test on the final netlist)
+   FAIL  rtl          2224 of 10326 registers' next states differ from the RTL
+   OPEN  electrical   slew/func/SS: 98 pins over; worst u_flush_merger.g_lane[2].u_input_register
+                      .u_data_gate.u_icg_clone30/SE 0.6041 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.14766 ns; 199 of 23480 endpoints miss, by 8.359 ns in all
+                      hold/shift/SS: -0.001974 ns, scan_in[3] to u_lane0/scan_in[3]
+                      hold/shift/FF: -0.005481 ns, scan_in[4] to u_reg_frontend.req_wdata[7]/SI
+   FAIL  clocks       nothing fails under the pending row ieper_dec:clocks: remove the row
+                      (port skew 42.7 ps at SS, 47.15 ps allowed)
+   FAIL  levels       nothing fails under the pending row ieper_dec:levels: remove the row
+   PASS  lock, rebuilt, size, placement, design, bench, grid, crossings, coverage,
+         macros, parasitics, corners, exceptions, constrained, sdc, routing,
+         mutants, lvs, drc, goals
+   SIGNOFF FAIL ieper_dec (not signed off): 20 passed; failed: gatesim, equiv,
+   rtl, structure, power, ir, clocks, levels; open: slack, electrical
+
+The final netlist is broken: the clock tree stage's scan reorder took out
+every buffer between two flops of a chain, some of which also drove
+functional loads of the flop before them, and 13 nets were left without a
+driver (``undriven`` in the stage's own database, read in a scratch
+session). Every functional failure above follows from them. The reorder
+now keeps such buffers (756f8cd): on run 30's first clock tree database it
+takes out 3,138 of 3,276 link buffers and leaves no net undriven. The
+layout of this run is not to be used.
+
+What this run does show: the top on run 29's signed-off lane passes the
+levels check; the rebuilt clock tree passes port skew at every corner
+(42.7 ps at SS against run 28's 66.8 ps), DRC (1,412 s) and LVS pass; the
+electrical misses fell from 417 pins to 98, at the test enables of two gate
+clones; the shift hold from the scan inputs fell from -15.2 ps to -2.0 ps.
+Both pending rows that passed (clocks, levels) were removed, and rows for
+the reorder's failures were added, each naming the fix.
+
+Own checks
+----------
+
+``make scan-shift`` on the top (226 s): all five chains shift clean (258,
+258, 258, 257 and 12,859 bits out as shifted in), and the check fails on
+chain 4, which ends on ``u_reg_reset_sync.release_stage[0]``. The reorder
+had kept the stitch's rule, which names only ``first_stage``; it now uses
+the check's set of names (438ac68), and on run 30's first clock tree
+database chain 4 ends on ``u_reg_frontend.reg_ack``. The stitch at
+placement still uses the narrower rule.
+
+Flat timing, the four-state run on the final netlist, the SLVT share and
+the floorplan check were not run on this layout, since its netlist is
+broken.
+
+Next
+----
+
+- Build the top again from its clock tree stage with the fixed reorder.
+- The ECO stage's first round: every signal net routed again on its global
+  routes read 233 ps worse than those routes promised. Its
+  ``repair_design`` buffered the long trunks with BUFx2, which the detailed
+  routes load with 24 to 33 fF. Until that is understood, the round that
+  reroutes everything is not a fit for the top.

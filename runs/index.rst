@@ -366,11 +366,11 @@ record check holds later runs to them.
    * - 30
      - top
      - 71d7857, scripts 26ecdc1 to a4aa968
-     - routed, extracted; ECO round 1 repaired (-11.3 ps on its global routes); later rounds, GDS and sign-off not finished
-     - -85.0
-     - -5.03
-     - -22.3
+     - routed, ECO (3 rounds), GDS, sign-off (FAIL: 13 nets left undriven by the scan reorder, netlist broken)
+     - -147.7
+     - -8.36
+     - +2.6
      - 0
      - 0
-     - 51,362
+     - 52,605
      - `30 <30_top_run29_views.rst>`__

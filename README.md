@@ -15,16 +15,15 @@ current netlist reads `SIGNOFF PASS dec_lane` (run 29: 27 checks pass, setup
 +2.1 ps, hold +9.2 ps, clock pin slew 58.7 ps at TT, static drop 0.66%),
 from run 26's clock tree and routes with three ECO rounds: memory clock pins
 on tree buffers of their own, repair with slew margins and every signal net
-routed again, threshold voltage swaps, and a hold round. The top's last
-whole sign-off is run 28's, on run 26's lane: it fails setup by 185.6 ps,
-hold by 21.7 ps at FF, slew at 417 pins and port skew at one register (24
-checks pass, DRC, LVS and static drop among them). Run 30 lays the top out
-again on run 29's lane with a rebuilt clock tree stage (branches split by
-location, memory clocks balanced to their neighbours, scan chains ordered
-by clock net, hold buffers trimmed from failing setup paths): it routes
-clean at -85.0 ps after extraction (run 28: -83.3 ps), and its ECO stage's
-first round reads -11.3 ps on its global routes; its later rounds, GDS and
-sign-off were not finished when this was written. The RTL is frozen at
+routed again, threshold voltage swaps, and a hold round. The top was laid out
+again on run 29's lane in run 30, with a rebuilt clock tree stage (branches
+split by location, memory clocks balanced to their neighbours, scan chains
+ordered by clock net, hold buffers trimmed from failing setup paths) and
+went through a whole `signoff run --record`: it passes the levels check,
+port skew (42.7 ps at SS), DRC and LVS, and misses setup by 147.7 ps.
+Its final netlist is broken, though: the scan reorder left 13 nets
+undriven, and the equivalence, gate-level, power and drop checks fail on
+it. The reorder is fixed in the flow and the top is not yet rebuilt. The RTL is frozen at
 317e278, with the two port changes after it.
 
 ## RTL freeze
@@ -72,11 +71,11 @@ two port changes and after R24.
 |---|---|---|---|
 | Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.1 ps, TNS 0 after three ECO rounds, passed in sign-off | run 29 |
 | Hold, lane, every corner | no negative slack | +9.2 ps (record figure), met at every corner in sign-off | run 29 |
-| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -185.6 ps (150 of 23,477 endpoints, TNS -8.57 ns), output setup -1.9 ps, hold -21.7 ps at FF, in sign-off after the ECO stage; -39.9 ps after round 1's threshold voltage swaps on the extracted routes | run 28 |
+| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -147.7 ps (199 of 23,480 endpoints, TNS -8.36 ns), hold in shift -2.0 ps at SS and -5.5 ps at FF from the scan inputs, in sign-off after the ECO stage, on a netlist with 13 undriven nets (see the status); run 28, on run 26's lane: -185.6 ps | run 30 |
 | Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -185.6 ps (top), lanes 2 and 3 at -32.7 and -108.6 ps on their schema port paths, lane 0 at -77.3 ps on its flush ports, hold +1.7 ps; func FF: hold -21.7 ps; func TT: setup +63.3 ps, hold -8.1 ps; shift: setup met, hold -6.7 ps (SS), -21.7 ps (FF), -8.1 ps (TT) (per lane and port group in the record) | run 28 with run 26's lane |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 73,376 after the ECO stage, at `FIELD_SLOTS` = 3 | run 29 |
-| Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857, 53,901 after the clock tree, 54,964 after the ECO stage | run 28 |
+| Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857, 51,361 after the clock tree, 52,605 after the ECO stage | run 30 |
 | SLVT share | at most 28% of cells | lane 5.47%, top 3.85%, total with four lanes 5.22% (`flow/checks/slvt_share.tcl` on run 26's lane and run 28's top); lane 5.5% after the ECO stage (stage report, run 29) | runs 26, 28, 29 |
 | Lane outline | aspect 1.5, 48% starting utilization | 118.80 x 178.20 um die, aspect 1.5000, 48.19% at the floorplan | run 22, CI |
 | Lane pins and layers | all on the south edge, M1 to M6 | held by `flow/check_floorplan.tcl` on the routed lane (no signal wire above M6) | run 11 |
@@ -85,18 +84,25 @@ two port changes and after R24.
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
 | Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 28's final netlist with run 26's lane (0 misses, 249 s), chains balanced within one flop (`flow/check_floorplan.tcl`) | runs 15, 28, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
 | No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze; passes again on the RTL and on both synthesized netlists of 71d7857 (run 28's session) | `flow/checks/four_state.sh` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.62% VDD, 0.66% VSS; top 1.60% VDD, 1.41% VSS (read with the earlier power source list, see run 28) | runs 29, 28 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (run 29); top: FAIL (run 28), open on slack, electrical and levels, failed on clocks (port skew at one register), rebuilt (power source list) and gatesim (a pending row that passed); `runs/signoff.csv` holds run 29's lane and run 28's top | runs 29, 28 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.62% VDD, 0.66% VSS; top 1.60% VDD, 1.41% VSS (read with the earlier power source list, see run 28; run 30's check could not run on its broken netlist) | runs 29, 28 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (run 29); top: FAIL (run 30), 20 checks pass (levels, port skew, DRC, LVS among them), open on slack and electrical, failed on structure, equivalence, gate-level runs, power and drop from the scan reorder's undriven nets; `runs/signoff.csv` holds run 29's lane and run 30's top | runs 29, 30 |
 
 ## What is open
 
 Every item that signoff fails stands in `signoff/pending` with its figure.
 
-- The top's layout and sign-off on run 29's lane. Run 30 reached the ECO
-  stage's first round, whose every signal net is routed again in detail
-  (about 45 minutes at 14 threads); its swap and hold rounds, the final
-  stage, GDS, `signoff run` and flat timing on it have not run. Until they
-  do, the top's sign-off figures are run 28's, on run 26's lane.
+- The top's rebuild. Run 30's final netlist has 13 nets that the scan
+  reorder left undriven (fixed in 756f8cd and 438ac68); the top must be
+  built again from its clock tree stage and signed off. Flat timing, the
+  four-state run on the netlist, the SLVT share and the floorplan check
+  have not run on run 30's layout.
+- The ECO stage at the top. Run 30's first round, which routes every signal
+  net again on its global routes (the lane's recipe), timed -11.3 ps on
+  those routes and read -244.2 ps once routed and extracted; threshold
+  voltage swaps then took it to -127.7 ps. Its `repair_design` buffered the
+  long trunks with BUFx2, which the detailed routes load with 24 to 33 fF
+  at up to 220 ps of slew. Run 28's route of only the changed nets fared
+  similarly (-39.4 ps promised, -185.6 ps read).
 - The segment table's write data to lane 3's ingress buffers. After run
   30's detailed routing it still carries the worst paths (-85.0 ps), on
   placement repeaters of BUFx2 and BUFx3 driving 33 to 46 fF and with lane
@@ -112,14 +118,18 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   701.1 ps (run 28's placement); the clock gates still spread over about
   110 ps, and moving the outlying gates to other leaves made it worse
   (trial E, run 30's record).
-- Slew on the top: 417 pins over 0.32 ns at SS in run 28's sign-off, up to
-  0.616 ns, on the nets that its ECO round 2 buffered and routed alone. Run
-  30's ECO stage routes every signal net again after its repair, as the
-  lane's does.
+- Slew on the top: 98 pins over 0.32 ns at SS in run 30's sign-off (417 in
+  run 28's), up to 0.604 ns at the test enables of two clones of lane 2's
+  merger input register gate.
 - Shift-mode hold from the scan inputs: -15.2 ps at SS from `scan_in[3]`
   to lane 0 in run 28's sign-off. The clock tree stage now mends it under
-  the shift constraints (one buffer in run 30, +44.3 ps on estimates); not
-  yet measured at sign-off.
+  the shift constraints (one buffer in run 30, +44.3 ps on estimates), and
+  run 30's sign-off read -2.0 ps there and -5.5 ps at FF from `scan_in[4]`,
+  which the mend, run before routing, does not reach.
+- The scan stitch at placement ends a chain away from a synchronizer's
+  `first_stage` only; the scan shift check also counts a reset
+  synchronizer's `clear_stage[0]` and `release_stage[0]`. The reorder after
+  the clock tree, which the top runs, uses the check's set.
 - The top's input port paths lose about 110 ps to the derates on its clock
   latency of about 700 ps, since the input delay's reference register and
   the capture register share no clock path. On the routed lane's views the
