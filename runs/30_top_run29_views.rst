@@ -314,6 +314,11 @@ Next
 ----
 
 - Build the top again from its clock tree stage with the fixed reorder.
+  The clock tree stage has been run again so (``make grt``, scripts of
+  f20cff3): the reorder kept 13 of chain 2's 26 link buffers, the stage's
+  database has no undriven net (scratch check), and it ends at -15.7 ps
+  setup, -9.9 ps hold, 51,380 cells, as before. Global routing and the
+  later stages of that build had not finished when this was written.
 - The ECO stage's first round: every signal net routed again on its global
   routes read 233 ps worse than those routes promised. Its
   ``repair_design`` buffered the long trunks with BUFx2, which the detailed
