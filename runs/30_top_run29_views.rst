@@ -317,8 +317,9 @@ Next
   The clock tree stage has been run again so (``make grt``, scripts of
   f20cff3): the reorder kept 13 of chain 2's 26 link buffers, the stage's
   database has no undriven net (scratch check), and it ends at -15.7 ps
-  setup, -9.9 ps hold, 51,380 cells, as before. Global routing and the
-  later stages of that build had not finished when this was written.
+  setup, -9.9 ps hold, 51,380 cells, as before. Its global routing
+  converged in 502 s to 0 overflow at -45.9 ps, TNS -2.26 ns, hold -3.1 ps.
+  Detailed routing and the later stages of that build have not run.
 - The ECO stage's first round: every signal net routed again on its global
   routes read 233 ps worse than those routes promised. Its
   ``repair_design`` buffered the long trunks with BUFx2, which the detailed

@@ -23,7 +23,8 @@ went through a whole `signoff run --record`: it passes the levels check,
 port skew (42.7 ps at SS), DRC and LVS, and misses setup by 147.7 ps.
 Its final netlist is broken, though: the scan reorder left 13 nets
 undriven, and the equivalence, gate-level, power and drop checks fail on
-it. The reorder is fixed in the flow and the top is not yet rebuilt. The RTL is frozen at
+it. The reorder is fixed in the flow; the top's rebuild has reached global
+routing (0 overflow, -45.9 ps) and has not been routed in detail. The RTL is frozen at
 317e278, with the two port changes after it.
 
 ## RTL freeze
