@@ -1,19 +1,31 @@
 # Top timing ECO settings
-# Three rounds, as in the lane. Round 1 repairs setup, hold, slew and
-# capacitance on the extracted routes and routes every signal net again in
-# detail on its global route. Round 2 swaps threshold voltages alone at a
-# 2 ps margin, so that its figures are those of the extracted layout.
-# Round 3 repairs hold alone and routes only the changed nets.
-# Round 2 of run 28, which repaired hold and slew and routed only its 2,177
-# changed nets, read -185.6 ps after extraction against -39.4 ps on its
-# global routes: the changed nets were routed around the wires already in
-# place, and hold buffers sat on the write data trunk to lane 3's ingress
-# buffer. With every signal net routed again, the lane's round 1 of run 29
-# converged where its changed-net routing had stuck at 107 violations.
-set eco_rounds 3
-set eco_reroute {wires none changed}
-set eco_setup_margins {5 2 0}
-set eco_setup_repair {1 1 0}
+# One round: threshold voltage swaps alone on the extracted routed layout at
+# a 5 ps margin. No cell moves and no wire changes, so the round's figures
+# are those of the layout, and the specification allows 28% SLVT cells (the
+# top had 6.2% after run 30).
+# Rounds that add cells have not yet worked at the top:
+# - Run 30's first round repaired setup with buffers on global routes and
+#   routed every signal net again: -11.3 ps on its global routes, -244.2 ps
+#   once routed and extracted, through long-wire BUFx2 buffers on the
+#   trunks (segment table to lane 3's ingress buffer, merger to output
+#   FIFO). Run 28's round that routed only its changed nets read -39.4 ps
+#   and -185.6 ps.
+# - Run 31's second round, after these swaps, with repair_design (662
+#   buffers in 692 nets) and setup sizing, 1,875 nets new or changed:
+#   three routing attempts stopped with DRT-1231 on scan enable pins of nets
+#   that the round had not touched, and the fourth stayed at 6,046
+#   violations from its 20th iteration to its 64th, all south of the lanes.
+# - The same round with hold buffers alone (214 buffers, 426 nets): two
+#   attempts stopped with DRT-1231 on the same scan enable pins, and the
+#   third stayed at 331 violations, most at the clock root's delay buffers
+#   in the south-west corner and around (50, 50) um.
+# Hold at FF and slew stay open until a hold round routes clean.
+set eco_rounds 1
+set eco_reroute {none}
+set eco_setup_margins {5}
+set eco_setup_repair {1}
+set eco_repair_design 0
+set eco_swap_passes 4
 # Threads for every round; the detailed routing is most of the time.
 # Run 21's swaps ran at 4 threads.
 set eco_threads 14
