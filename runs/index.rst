@@ -374,3 +374,14 @@ record check holds later runs to them.
      - 0
      - 52,605
      - `30 <30_top_run29_views.rst>`__
+   * - 31
+     - top
+     - 71d7857, scripts f20cff3 and this run's ECO settings
+     - routed, ECO (threshold voltage swaps alone), GDS, sign-off (FAIL: setup, hold, slew, port skew and clock slew; functional checks, power and drop pass)
+     - -39.1
+     - -0.259
+     - -23.5
+     - 0
+     - 0
+     - 51,381
+     - `31 <31_top_swap_eco.rst>`__

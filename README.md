@@ -16,16 +16,15 @@ current netlist reads `SIGNOFF PASS dec_lane` (run 29: 27 checks pass, setup
 from run 26's clock tree and routes with three ECO rounds: memory clock pins
 on tree buffers of their own, repair with slew margins and every signal net
 routed again, threshold voltage swaps, and a hold round. The top was laid out
-again on run 29's lane in run 30, with a rebuilt clock tree stage (branches
-split by location, memory clocks balanced to their neighbours, scan chains
-ordered by clock net, hold buffers trimmed from failing setup paths) and
-went through a whole `signoff run --record`: it passes the levels check,
-port skew (42.7 ps at SS), DRC and LVS, and misses setup by 147.7 ps.
-Its final netlist is broken, though: the scan reorder left 13 nets
-undriven, and the equivalence, gate-level, power and drop checks fail on
-it. The reorder is fixed in the flow; the top's rebuild has reached global
-routing (0 overflow, -45.9 ps) and has not been routed in detail. The RTL is frozen at
-317e278, with the two port changes after it.
+again on run 29's lane in run 31, from a clock tree stage with the scan
+reorder fixed, and went through a whole `signoff run --record`: 21 checks
+pass (levels, DRC, LVS, mutants among them), and the final netlist now
+matches the RTL and the synthesized netlist, passes the gate-level runs,
+and reads 356.5 mW and 1.60% static drop. It misses setup by 39.1 ps (inside
+the splitter, from clock skew), hold by 23.5 ps at FF (the ECO stage's hold
+round did not route clean and was left out), slew on 690 pins, port skew by
+3.4 ps and clock pin slew at TT on 11 pins. The RTL is frozen at 317e278,
+with the two port changes after it.
 
 ## RTL freeze
 
@@ -65,50 +64,60 @@ Figures name the run that made them; the run records are in [runs/](runs/index.r
 The lane layouts of runs 22, 26 and 29 come from 71d7857 (the freeze with both
 port changes and R24's arming). The top's layouts of runs 17 and 19 come from
 9be4f7f with run 15's lane, before R24 changed the netlists; run 28 routes
-the top of the current netlist on run 26's lane views. The bench figures are the same at 67d3c7d, at the freeze, after the
+the top of the current netlist on run 26's lane views, and runs 30 and 31
+on run 29's. The bench figures are the same at 67d3c7d, at the freeze, after the
 two port changes and after R24.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.1 ps, TNS 0 after three ECO rounds, passed in sign-off | run 29 |
 | Hold, lane, every corner | no negative slack | +9.2 ps (record figure), met at every corner in sign-off | run 29 |
-| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -147.7 ps (199 of 23,480 endpoints, TNS -8.36 ns), hold in shift -2.0 ps at SS and -5.5 ps at FF from the scan inputs, in sign-off after the ECO stage, on a netlist with 13 undriven nets (see the status); run 28, on run 26's lane: -185.6 ps | run 30 |
+| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -39.1 ps (24 of 23,480 endpoints, TNS -0.259 ns), hold -23.5 ps at FF, -7.7 ps at TT, -3.0 ps at SS, in shift -4.6 ps at SS from `scan_in[3]`, in sign-off after the ECO stage (threshold voltage swaps alone); run 30, with a broken netlist: -147.7 ps | run 31 |
 | Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -185.6 ps (top), lanes 2 and 3 at -32.7 and -108.6 ps on their schema port paths, lane 0 at -77.3 ps on its flush ports, hold +1.7 ps; func FF: hold -21.7 ps; func TT: setup +63.3 ps, hold -8.1 ps; shift: setup met, hold -6.7 ps (SS), -21.7 ps (FF), -8.1 ps (TT) (per lane and port group in the record) | run 28 with run 26's lane |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 73,376 after the ECO stage, at `FIELD_SLOTS` = 3 | run 29 |
-| Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857, 51,361 after the clock tree, 52,605 after the ECO stage | run 30 |
-| SLVT share | at most 28% of cells | lane 5.47%, top 3.85%, total with four lanes 5.22% (`flow/checks/slvt_share.tcl` on run 26's lane and run 28's top); lane 5.5% after the ECO stage (stage report, run 29) | runs 26, 28, 29 |
+| Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857, 51,380 after the clock tree, 51,381 after the ECO stage | run 31 |
+| SLVT share | at most 28% of cells | lane 5.44%, top 4.44%, total with four lanes 5.29% (`flow/checks/slvt_share.tcl` on run 29's lane and run 31's top) | runs 29, 31 |
 | Lane outline | aspect 1.5, 48% starting utilization | 118.80 x 178.20 um die, aspect 1.5000, 48.19% at the floorplan | run 22, CI |
 | Lane pins and layers | all on the south edge, M1 to M6 | held by `flow/check_floorplan.tcl` on the routed lane (no signal wire above M6) | run 11 |
 | Top floorplan | lanes in a row along the north, channels at most 12 um | 517.37 x 282.96 um die, channels 9.98 to 10.02 um (floorplan report) | runs 16, 17 |
 | Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | `flow/checks/target_checks.sh`, RTL at the freeze and again with both port changes |
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
-| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the routed netlist (run 15); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 28's final netlist with run 26's lane (0 misses, 249 s), chains balanced within one flop (`flow/check_floorplan.tcl`) | runs 15, 28, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
-| No unknown control output after reset | four-state simulation | none over 2,118 `clk` cycles of traffic, RTL at the freeze; passes again on the RTL and on both synthesized netlists of 71d7857 (run 28's session) | `flow/checks/four_state.sh` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.62% VDD, 0.66% VSS; top 1.60% VDD, 1.41% VSS (read with the earlier power source list, see run 28; run 30's check could not run on its broken netlist) | runs 29, 28 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (run 29); top: FAIL (run 30), 20 checks pass (levels, port skew, DRC, LVS among them), open on slack and electrical, failed on structure, equivalence, gate-level runs, power and drop from the scan reorder's undriven nets; `runs/signoff.csv` holds run 29's lane and run 30's top | runs 29, 30 |
+| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on run 29's final netlist (80 s); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 31's final netlist (0 misses, 274 s), chains balanced within one flop on the placed and on the final database (`flow/check_floorplan.tcl`) | runs 29, 31, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
+| No unknown control output after reset | four-state simulation | none over 2,118 `clk` and 397 `reg_clk` cycles of traffic, on the RTL and on both synthesized netlists of 71d7857 (run 31's session) | `flow/checks/four_state.sh` |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.62% VDD, 0.66% VSS; top 1.60% VDD, 1.41% VSS, in sign-off | runs 29, 31 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (run 29); top: FAIL (run 31), 21 checks pass (levels, DRC, LVS, equivalence with the RTL, gate-level runs, power and drop among them), open on slack and electrical, failed on clocks (port skew 50.5 ps against 47.15 ps, clock pin slew at TT on 11 pins) and on six pending rows that the run showed passing and that were then removed; `runs/signoff.csv` holds run 29's lane and run 31's top | runs 29, 31 |
 
 ## What is open
 
 Every item that signoff fails stands in `signoff/pending` with its figure.
 
-- The top's rebuild. Run 30's final netlist has 13 nets that the scan
-  reorder left undriven (fixed in 756f8cd and 438ac68); the top must be
-  built again from its clock tree stage and signed off. Flat timing, the
-  four-state run on the netlist, the SLVT share and the floorplan check
-  have not run on run 30's layout.
-- The ECO stage at the top. Run 30's first round, which routes every signal
-  net again on its global routes (the lane's recipe), timed -11.3 ps on
-  those routes and read -244.2 ps once routed and extracted; threshold
-  voltage swaps then took it to -127.7 ps. Its `repair_design` buffered the
-  long trunks with BUFx2, which the detailed routes load with 24 to 33 fF
-  at up to 220 ps of slew. Run 28's route of only the changed nets fared
-  similarly (-39.4 ps promised, -185.6 ps read).
-- The segment table's write data to lane 3's ingress buffers. After run
-  30's detailed routing it still carries the worst paths (-85.0 ps), on
-  placement repeaters of BUFx2 and BUFx3 driving 33 to 46 fF and with lane
-  3's first memory clocked about 63 ps ahead of the launch; the ECO stage
-  repairs it by sizing and buffering.
+- The ECO stage at the top adds no cell. It swaps threshold voltages alone
+  (run 31: 372 cells, -60.2 ps to -39.1 ps, no wire changed). Every round
+  that added cells has failed at the top so far: run 30's first round,
+  which routes every signal net again on its global routes (the lane's
+  recipe), timed -11.3 ps on those routes and read -244.2 ps once routed
+  and extracted, through long-wire BUFx2 buffers of its `repair_design`
+  that the detailed routes load with 24 to 33 fF; run 28's route of only
+  the changed nets read -185.6 ps against -39.4 ps promised; and in run 31
+  a round with slew, sizing and hold repair (1,875 nets changed) and one
+  with hold buffers alone (426 nets) both stopped with DRT-1231 on scan
+  enable pins of untouched nets and then stayed at 6,046 and 331 routing
+  violations, south of the lanes, at the clock root's delay buffers and at
+  lane 0's ingress buffer pins. Until a round that adds cells routes clean,
+  hold at FF (-23.5 ps, lane 3's reader into lane 3) and slew (690 pins at
+  SS, up to 0.562 ns) stay open.
+- Setup at the top: -39.1 ps after the swaps, inside the splitter
+  (`last_start[3]` to `far_reach_measured[20]`, 27 SLVT cells), whose
+  capture register is clocked 108 ps before its launch register. The
+  segment table's write data to lane 3's ingress buffers, which carried the
+  worst paths before the swaps (-59.1 ps), runs through BUFx2 placement
+  repeaters loaded with 34 to 38 fF on the global routes already.
+- The top's clock tree of run 31 misses sign-off's port skew (50.5 ps
+  against 47.15 ps, the output FIFO's `m_axis_tvalid` register 50.6 ps
+  ahead of the mean) and clock pin slew at TT (62.9 ps against 60 ps on 11
+  pins of lane 2's reader). Run 30's tree, built with the same settings
+  before the reorder's fix, passed both.
 - Hold after the top's clock tree. Run 30's stage repaired 1,808 endpoints
   with 3,110 buffers and mended 434 more, and ended at -9.9 ps (run 28:
   3,741 endpoints, -30.3 ps). Legalizing the hold buffers costs setup (run
@@ -119,14 +128,19 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   701.1 ps (run 28's placement); the clock gates still spread over about
   110 ps, and moving the outlying gates to other leaves made it worse
   (trial E, run 30's record).
-- Slew on the top: 98 pins over 0.32 ns at SS in run 30's sign-off (417 in
-  run 28's), up to 0.604 ns at the test enables of two clones of lane 2's
-  merger input register gate.
+- Slew on the top: 690 pins over 0.32 ns at SS in run 31's sign-off, up to
+  0.562 ns, with no `repair_design` after routing; run 30's, with it, had 98
+  (up to 0.604 ns at the test enables of two clones of lane 2's merger
+  input register gate), run 28's 417.
 - Shift-mode hold from the scan inputs: -15.2 ps at SS from `scan_in[3]`
   to lane 0 in run 28's sign-off. The clock tree stage now mends it under
   the shift constraints (one buffer in run 30, +44.3 ps on estimates), and
-  run 30's sign-off read -2.0 ps there and -5.5 ps at FF from `scan_in[4]`,
-  which the mend, run before routing, does not reach.
+  run 31's sign-off read -4.6 ps there (run 30: -2.0 ps, and -5.5 ps at FF
+  from `scan_in[4]`), which the mend, run before routing, does not reach.
+  The ECO stage times the functional constraints only; reading the shift
+  constraints and then the functional ones again in one session left the
+  scan outputs misconstrained (scratch trial on run 31's global routes),
+  so a mend after routing needs a session of its own.
 - The scan stitch at placement ends a chain away from a synchronizer's
   `first_stage` only; the scan shift check also counts a reset
   synchronizer's `clear_stage[0]` and `release_stage[0]`. The reorder after
