@@ -166,3 +166,103 @@ On this layout (commands of ``make own-checks``, each run alone):
 - ``make check-floorplan LEVEL=ieper_dec``: PASS on the placed database,
   and with ``PLACED_ODB=build/ieper_dec/6_final.odb`` PASS on the final
   one, whose 54,935 routed signal nets stay at or below M7.
+
+Flat timing
+-----------
+
+``make flat-timing`` (``flow/checks/flat_timing.tcl`` in ``sta``, the top's
+and the lane's sign-off netlists, each lane instance with the lane's SPEF
+read with ``-path``, both modes at SS, FF and TT; about 21 minutes in all)
+fails at every corner. Whole design, and the top outside the lanes, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, whole
+     - Hold, whole
+     - Setup, top
+     - Hold, top
+     - Worst lane groups
+   * - func SS
+     - -57.3
+     - -11.5
+     - -57.3
+     - -3.0
+     - setup: inside lane 2 -43.7, lane 3 -23.7 (test group of lanes 1 and 2 -43.7, schema group of lane 3 -23.7); hold: ingress of lane 1 -11.5
+   * - shift SS
+     - +761.9
+     - -11.5
+     - +761.9
+     - -3.0
+     - hold: ingress of lane 1 -11.5
+   * - func FF
+     - +174.9
+     - -31.0
+     - +174.9
+     - -14.2
+     - hold: ingress of lanes 3, 1, 0 at -31.0, -20.7, -9.3
+   * - shift FF
+     - +852.5
+     - -31.0
+     - +852.5
+     - -14.2
+     - hold: as func FF
+   * - func TT
+     - +105.6
+     - -20.0
+     - +105.6
+     - +1.1
+     - hold: ingress of lanes 3, 1, 0 at -20.0, -18.8, -10.0
+   * - shift TT
+     - +820.1
+     - -20.0
+     - +820.1
+     - -1.0
+     - hold: as func TT
+
+Per lane and port group, the tables are in ``build/own_checks/flat``. Three
+paths were read in full (the check's own path file, and a scratch ``sta``
+session with the check's loading for the two lane paths):
+
+- Top, -57.3 ps at SS: ``s_axis_tdata[136]`` to the splitter's
+  ``fifo_data[136]`` through seven hold buffers. In flat timing the input
+  budget counts from the mean arrival over every register of the design,
+  691.2 ps with the lanes' own registers, against which the capture
+  register is clocked at 559.0 ps. With the lane views, sign-off's mean is
+  that of the top's registers and the lanes' clock pins, and the same path
+  is not among its misses.
+- Lane 2, -43.7 ps at SS in the functional mode: the scan link from lane
+  1's ``scan_out`` to lane 2's ``scan_in``, a top net without a repeater:
+  lane 1's output buffer (BUFx2) drives 67.6 fF at 447 ps of slew, and the
+  wire and lane 2's first hold buffer take 374.7 ps. The scan input's setup
+  is timed in the functional mode too.
+- Lane 3, -23.7 ps at SS: the schema store's ``lane_sch_entry[103]`` to
+  lane 3's ``sch_entry_q[19]`` across the die, through placement repeaters
+  (BUFx3, BUFx6f) and 461.9 ps of wire and lane 3's first hold buffer.
+
+The hold misses at FF are those of sign-off (the reader registers into
+each lane's ingress ports), 7.5 ps worse in flat timing than against the
+lane view's hold time.
+
+Not run on this layout
+----------------------
+
+``make signoff`` from a clean checkout (its wall time is still not
+measured); the lane was not rebuilt by ``make`` from its clock tree.
+``make target-checks`` (the flush bound and window start assertions, on the
+RTL) passed again in this session: 11 runs, slowest timed chunk 6 cycles
+after its grant, 36 s.
+
+Next
+----
+
+- Hold at FF and data pin slew need a round that adds cells and routes
+  clean at the top. Both failures of this run came from routing around
+  wires in place in the strip south of the lanes; DRT-1231 stopped both on
+  the same scan enable pins before they got there.
+- The lane-to-lane scan links and the schema store's nets to lane 3 need
+  repeaters at the top; why the top's repair left them without has not
+  been read.
+- Clock skew inside the splitter (108 ps between the worst path's
+  registers) and the top's port skew (50.5 ps).

@@ -73,7 +73,7 @@ two port changes and after R24.
 | Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.1 ps, TNS 0 after three ECO rounds, passed in sign-off | run 29 |
 | Hold, lane, every corner | no negative slack | +9.2 ps (record figure), met at every corner in sign-off | run 29 |
 | Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -39.1 ps (24 of 23,480 endpoints, TNS -0.259 ns), hold -23.5 ps at FF, -7.7 ps at TT, -3.0 ps at SS, in shift -4.6 ps at SS from `scan_in[3]`, in sign-off after the ECO stage (threshold voltage swaps alone); run 30, with a broken netlist: -147.7 ps | run 31 |
-| Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -185.6 ps (top), lanes 2 and 3 at -32.7 and -108.6 ps on their schema port paths, lane 0 at -77.3 ps on its flush ports, hold +1.7 ps; func FF: hold -21.7 ps; func TT: setup +63.3 ps, hold -8.1 ps; shift: setup met, hold -6.7 ps (SS), -21.7 ps (FF), -8.1 ps (TT) (per lane and port group in the record) | run 28 with run 26's lane |
+| Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -57.3 ps (top, an input port path, against a mean arrival of 691.2 ps over every register), inside lanes 2 and 3 -43.7 and -23.7 ps (the lane 1 to lane 2 scan link and the schema store to lane 3), hold -11.5 ps; func FF: hold -31.0 ps (lane 3's ingress ports); func TT: setup +105.6 ps, hold -20.0 ps; shift: setup met, hold -11.5 (SS), -31.0 (FF), -20.0 ps (TT) (per lane and port group in the record) | run 31 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 73,376 after the ECO stage, at `FIELD_SLOTS` = 3 | run 29 |
 | Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857, 51,380 after the clock tree, 51,381 after the ECO stage | run 31 |
@@ -113,6 +113,11 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   segment table's write data to lane 3's ingress buffers, which carried the
   worst paths before the swaps (-59.1 ps), runs through BUFx2 placement
   repeaters loaded with 34 to 38 fF on the global routes already.
+- Flat timing (run 31) finds two kinds of top nets that the views hide:
+  the scan link from lane 1's `scan_out` to lane 2's `scan_in` has no
+  repeater (67.6 fF on the lane's output buffer, 447 ps of slew, -43.7 ps
+  of setup in the functional mode), and the schema store's nets to lane 3
+  cross the die on two placement repeaters (-23.7 ps).
 - The top's clock tree of run 31 misses sign-off's port skew (50.5 ps
   against 47.15 ps, the output FIFO's `m_axis_tvalid` register 50.6 ps
   ahead of the mean) and clock pin slew at TT (62.9 ps against 60 ps on 11
@@ -165,10 +170,10 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   took about 1 h 40 min to its views in run 22 (detailed routing 41 min and
   the ECO stage 22 min at 8 threads; run 15 took 1 h 46 min and 51 min) and
   its sign-off about 12 minutes; the top's placement and clock tree about
-  35 minutes (run 25), its detailed routing about 2.5 h at 8 threads (run
-  17; the route stage now runs the top at 14), and the top's sign-off run
-  about 70 minutes, most of it in DRC (4,217 s in run 19, with about 20 GB
-  in use).
+  35 minutes (run 25), its global routing 502 s and detailed routing 3,675 s
+  at 14 threads, the swap round 247 s and the final stage 86 s (run 31),
+  and the top's sign-off run about 26 minutes, most of it in DRC (1,535 s
+  in run 31, on 302 of 1,508 windows; 4,217 s in run 19).
 - The lane synthesizes to about 2.4 times its planned cell count, and the top
   besides the lanes to about 2.7 times its plan (R18).
 - Mutant survivors within the bars, at the freeze: in the lane's check, 10
