@@ -260,7 +260,11 @@ Next
 - Hold at FF and data pin slew need a round that adds cells and routes
   clean at the top. Both failures of this run came from routing around
   wires in place in the strip south of the lanes; DRT-1231 stopped both on
-  the same scan enable pins before they got there.
+  the same scan enable pins before they got there. Read in a scratch
+  session on the ECO stage's database: the flops are SDFHx1 in R0, and
+  their scan enable nets have 49 and 50 pins each, driven by the
+  placement's repair buffers (``wire19294``, ``load_slew19238``); what
+  takes their access points has not been found.
 - The lane-to-lane scan links and the schema store's nets to lane 3 need
   repeaters at the top; why the top's repair left them without has not
   been read.
