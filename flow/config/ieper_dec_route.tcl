@@ -93,15 +93,35 @@ set lane_repeater_um 60.0
 set root_delay_cell BUFx4_ASAP7_75t_L
 
 # Repair after global routing
-# The top's global routes are not repaired. On resistance-aware routes the
-# repair's own rerouting of changed nets stops with GRT-0183 (heap underflow
-# in 3D maze routing, a fault of this OpenROAD build), and the routes read
-# -33.7 ps setup and -7.6 ps hold before any repair (run 14), so the ECO
-# stage repairs on the detailed routes instead. Earlier trials found the
-# incremental router stopping with GRT-0228 at this level, and a full reroute
-# after repair leaving new long wires unrepaired (run 10).
-set repair_after_global_route none
-
+# The global routes are repaired, every net is routed again after each
+# repair, and the repair runs twice. Run 31, unrepaired here, left 690 pins
+# over the 320 ps slew limit at SS after detailed routing (worst 562 ps,
+# a flush merger input register driving 73 um of wire): the placement
+# estimates that the clock tree stage repaired on read 80 to 304 ps on
+# these pins, the global routes 222 to 574 ps (scratch session on run 31's
+# databases). The incremental router is not used: on resistance-aware
+# routes it stopped with GRT-0183 (heap underflow in 3D maze routing, a
+# fault of this OpenROAD build) and earlier with GRT-0228. A single repair
+# before a full reroute left new long wires unrepaired (run 10), so the
+# second pass repairs the wires that the first pass's buffers got.
+set repair_after_global_route reroute
+set repair_passes 2
+# On the same pins the extracted slew exceeded the global routes' estimate
+# by up to 13% (498 to 562 ps), so slew and capacitance keep 15%.
+set grt_repair_design_options {-slew_margin 15 -cap_margin 15}
+# Run 31 lost 14.3 ps of setup from its global routes to extraction.
+set grt_setup_margin 10
+# Hold: run 31 read -3.1 ps on its global routes and -23.5 ps at FF after
+# extraction. Of its 83 misses at FF, 40 were outside the lanes, none under
+# -14.3 ps, so the repair here keeps 15 ps.
+set grt_hold_margin 15
+# Paths into the lanes lost most: u_lane3/ing_valid read +6.2 ps on the
+# global routes and -23.5 ps extracted, the lane's clock pin 11.3 ps later
+# (259.6 to 270.9 ps) and the launching register 16.0 ps earlier (332.0 to
+# 316.0 ps). For the hold repair here, the lanes' clock pins carry 28 ps of
+# hold uncertainty instead of the constraints' 8 ps; with the 15 ps margin,
+# paths into the lanes keep 35 ps on the global routes.
+set grt_block_hold_uncertainty 28
 # Detailed routing threads
 # The top routes at 14 threads when nothing else runs beside it: at 8 it
 # took 2 h 29 min (run 17), and the ECO stage's whole reroute at 14 took

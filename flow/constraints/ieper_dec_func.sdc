@@ -20,6 +20,14 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Slew limit
+# The kit's cells hold 320 ps at their pins, the memories 227 ps. The lanes'
+# views state no limit, so the design carries the kit's 320 ps and the
+# lanes' pins are repaired and checked with the rest: run 31's flat timing
+# read 447 ps at lane 2's scan input, driven from lane 1's scan output
+# through 67.6 fF without a repeater.
+set_max_transition 320 [current_design]
+
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -52,18 +52,48 @@ route_globally 5_1_grt
 # for a level where the incremental router stops (GRT-0228), and repair runs
 # again on the new routes, $repair_passes times in all: a pass times the nets
 # that it adds on placement estimates, and the route after it can take other
-# paths for them, so only the next pass sees their wires. scan_en is released
-# for repair_design as at placement and clock tree.
+# paths for them, so only the next pass sees their wires. scan_en and, at the
+# top, test_mode are released for repair_design as at placement and clock
+# tree. A level's route settings may give this repair margins of its own:
+# grt_repair_design_options for repair_design, grt_setup_margin and
+# grt_hold_margin (the clock tree stage's hold_margin otherwise), and
+# grt_block_hold_uncertainty, a hold uncertainty in ps that the hardened
+# blocks' clock pins carry during the hold repair alone, in place of the
+# clock's own.
 estimate_parasitics -global_routing
 proc repair_on_routes {} {
-  global hold_margin repair_max_utilization
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
+  global hold_margin repair_max_utilization grt_repair_design_options grt_setup_margin grt_hold_margin
+  global grt_block_hold_uncertainty hardened_blocks
+  set design_options [expr {[info exists grt_repair_design_options] ? $grt_repair_design_options : {}}]
+  set setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : 0}]
+  set route_hold_margin [expr {[info exists grt_hold_margin] ? $grt_hold_margin : $hold_margin}]
+  set released [get_ports -quiet {scan_en test_mode}]
+  foreach port $released {
+    unset_case_analysis $port
+  }
+  repair_design {*}$design_options
+  foreach port $released {
+    set_case_analysis 0 $port
+  }
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+  set block_clock_pins {}
+  if {[info exists grt_block_hold_uncertainty]} {
+    foreach master $hardened_blocks {
+      foreach cell [get_cells -quiet -filter "ref_name == $master"] {
+        lappend block_clock_pins {*}[get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+      }
+    }
+    if {[llength $block_clock_pins] == 0} {
+      error "route: grt_block_hold_uncertainty is set but no hardened block has a clock pin"
+    }
+    set_clock_uncertainty -hold $grt_block_hold_uncertainty $block_clock_pins
+  }
   keep_references 0
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_max_utilization
   keep_references 1
+  if {[llength $block_clock_pins] > 0} {
+    unset_clock_uncertainty -hold $block_clock_pins
+  }
   detailed_placement
 }
 switch -- $repair_after_global_route {
@@ -86,6 +116,7 @@ switch -- $repair_after_global_route {
       report_worst_slack -max -digits 1
       report_tns -digits 1
       report_worst_slack -min -digits 1
+      report_check_types -max_slew -max_capacitance -violators
       utl::redirectFileEnd
     }
   }
