@@ -385,3 +385,14 @@ record check holds later runs to them.
      - 0
      - 51,381
      - `31 <31_top_swap_eco.rst>`__
+   * - 32
+     - top
+     - 71d7857, scripts 60f07a4
+     - placed again, repair on the global routes in two passes, routed, ECO (threshold voltage swaps alone), GDS, sign-off (OPEN: setup, hold, slew on 45 pins, clock pin slew at TT; every other check passes)
+     - -34.4
+     - -0.073
+     - -16.0
+     - 0
+     - 0
+     - 52,780
+     - `32 <32_top_route_repair.rst>`__
