@@ -180,3 +180,38 @@ the lanes' clock pins covered their 2 to 7 ps, and no lane pin misses.
 Own checks on this run: scan shift through the top's five chains PASS (357
 s), four-state simulation PASS, SLVT share PASS (lane 5.44%, top 4.59%,
 total 5.31%), floorplan check PASS on the placed and the final database.
+
+Flat timing (``make flat-timing`` on this run's sign-off netlists and
+SPEFs, each lane instance with its own SPEF), worst slack in ps:
+
+.. code-block:: text
+
+   mode   corner   inside the lanes      top outside the lanes
+                   setup     hold        setup     hold
+   func   SS         2.1     24.4        -55.1     12.8
+   func   TT       246.2     15.8         88.7      6.8
+   func   FF       365.4      9.2        147.9    -16.0
+   shift  SS      6662.5     16.8        750.5     -2.8
+   shift  TT      6750.7     15.8        812.3     -2.1
+   shift  FF      6799.0      9.2        847.7    -16.0
+
+   func SS, by lane and port group (setup):
+   group     u_lane0   u_lane1   u_lane2   u_lane3
+   inside        2.1       2.1       2.1       2.1
+   ingress     499.1     424.7     439.6     505.8
+   flush        76.8     177.2     294.3     344.1
+   schema      552.4     419.4     194.8      73.0
+   test        272.9     114.7     114.7      49.8
+
+Run 31's flat misses inside lanes 2 and 3 (-43.7 and -23.7 ps, the lane 1
+to lane 2 scan link and the schema store's nets to lane 3) are gone. The
+worst setup, -55.1 ps, is an input port path, ``s_axis_tdata[222]`` into
+the splitter's ``fifo_data[478]``: the flat constraints put the input
+delay after the mean clock arrival over every register of the flat design,
+685.8 ps with the lanes' registers, against 571.4 ps at the capturing
+register; the top's own constraints, which sign-off reads, time it
+against the top's registers and it meets there. The check fails, as it
+did on run 31.
+
+Target checks (flush bound and window start) PASS, 11 runs, slowest timed
+chunk 6 cycles after its grant (limit 6).

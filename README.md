@@ -16,15 +16,16 @@ current netlist reads `SIGNOFF PASS dec_lane` (run 29: 27 checks pass, setup
 from run 26's clock tree and routes with three ECO rounds: memory clock pins
 on tree buffers of their own, repair with slew margins and every signal net
 routed again, threshold voltage swaps, and a hold round. The top was laid out
-again on run 29's lane in run 31, from a clock tree stage with the scan
-reorder fixed, and went through a whole `signoff run --record`: 21 checks
-pass (levels, DRC, LVS, mutants among them), and the final netlist now
-matches the RTL and the synthesized netlist, passes the gate-level runs,
-and reads 356.5 mW and 1.60% static drop. It misses setup by 39.1 ps (inside
-the splitter, from clock skew), hold by 23.5 ps at FF (the ECO stage's hold
-round did not route clean and was left out), slew on 690 pins, port skew by
-3.4 ps and clock pin slew at TT on 11 pins. The RTL is frozen at 317e278,
-with the two port changes after it.
+again on run 29's lane in run 32, from placement, with slew, setup and hold
+repaired on its global routes in two passes, and reads `SIGNOFF OPEN
+ieper_dec`: 27 checks pass (DRC, LVS, equivalence with the RTL, gate-level
+runs, port skew at 39.2 ps, 357.0 mW and 1.60% static drop among them), no
+check fails, and three stay open in `signoff/pending`: setup by 34.4 ps
+(inside the splitter, from clock skew), hold by 16.0 ps at FF (the segment
+table's write data into lane 1's first ingress buffer) and by 3.0 ps at SS
+in shift mode, slew on 45 pins (up to 0.425 ns) and clock pin slew at TT
+(79.4 ps on 14 pins). The RTL is frozen at 317e278, with the two port
+changes after it.
 
 ## RTL freeze
 
@@ -64,7 +65,7 @@ Figures name the run that made them; the run records are in [runs/](runs/index.r
 The lane layouts of runs 22, 26 and 29 come from 71d7857 (the freeze with both
 port changes and R24's arming). The top's layouts of runs 17 and 19 come from
 9be4f7f with run 15's lane, before R24 changed the netlists; run 28 routes
-the top of the current netlist on run 26's lane views, and runs 30 and 31
+the top of the current netlist on run 26's lane views, and runs 30 to 32
 on run 29's. The bench figures are the same at 67d3c7d, at the freeze, after the
 two port changes and after R24.
 
@@ -72,57 +73,71 @@ two port changes and after R24.
 |---|---|---|---|
 | Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.1 ps, TNS 0 after three ECO rounds, passed in sign-off | run 29 |
 | Hold, lane, every corner | no negative slack | +9.2 ps (record figure), met at every corner in sign-off | run 29 |
-| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -39.1 ps (24 of 23,480 endpoints, TNS -0.259 ns), hold -23.5 ps at FF, -7.7 ps at TT, -3.0 ps at SS, in shift -4.6 ps at SS from `scan_in[3]`, in sign-off after the ECO stage (threshold voltage swaps alone); run 30, with a broken netlist: -147.7 ps | run 31 |
-| Flat timing, four lanes in place | no negative slack, every mode and corner | func SS: setup -57.3 ps (top, an input port path, against a mean arrival of 691.2 ps over every register), inside lanes 2 and 3 -43.7 and -23.7 ps (the lane 1 to lane 2 scan link and the schema store to lane 3), hold -11.5 ps; func FF: hold -31.0 ps (lane 3's ingress ports); func TT: setup +105.6 ps, hold -20.0 ps; shift: setup met, hold -11.5 (SS), -31.0 (FF), -20.0 ps (TT) (per lane and port group in the record) | run 31 |
+| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -34.4 ps (4 of 23,508 endpoints, TNS -0.073 ns), hold -16.0 ps at FF (7 endpoints), met at SS and TT in the functional mode; in shift -3.0 ps at SS and -4.2 ps at TT from `scan_in[4]`, -16.0 ps at FF; in sign-off after the ECO stage (threshold voltage swaps alone); run 31: setup -39.1 ps, hold -23.5 ps | run 32 |
+| Flat timing, four lanes in place | no negative slack, every mode and corner | inside every lane setup +2.1 ps and hold +9.2 ps or more in every mode and corner (run 31's misses at the lane 1 to lane 2 scan link and the schema store to lane 3 are gone); top outside the lanes: func SS setup -55.1 ps (an input port path, against a mean arrival of 685.8 ps over every register of the flat design), hold -16.0 ps at FF in both modes, in shift -2.8 ps at SS and -2.1 ps at TT; func TT met (+88.7 ps, +6.8 ps) (per lane and port group in the record) | run 32 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
 | Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 73,376 after the ECO stage, at `FIELD_SLOTS` = 3 | run 29 |
-| Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857, 51,380 after the clock tree, 51,381 after the ECO stage | run 31 |
-| SLVT share | at most 28% of cells | lane 5.44%, top 4.44%, total with four lanes 5.29% (`flow/checks/slvt_share.tcl` on run 29's lane and run 31's top) | runs 29, 31 |
+| Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857, 50,570 after the clock tree, 52,780 after the repair on the global routes and after the ECO stage | run 32 |
+| SLVT share | at most 28% of cells | lane 5.44%, top 4.59%, total with four lanes 5.31% (`flow/checks/slvt_share.tcl` on run 29's lane and run 32's top) | runs 29, 32 |
 | Lane outline | aspect 1.5, 48% starting utilization | 118.80 x 178.20 um die, aspect 1.5000, 48.19% at the floorplan | run 22, CI |
 | Lane pins and layers | all on the south edge, M1 to M6 | held by `flow/check_floorplan.tcl` on the routed lane (no signal wire above M6) | run 11 |
 | Top floorplan | lanes in a row along the north, channels at most 12 um | 517.37 x 282.96 um die, channels 9.98 to 10.02 um (floorplan report) | runs 16, 17 |
 | Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | `flow/checks/target_checks.sh`, RTL at the freeze and again with both port changes |
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
-| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on run 29's final netlist (80 s); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 31's final netlist (0 misses, 274 s), chains balanced within one flop on the placed and on the final database (`flow/check_floorplan.tcl`) | runs 29, 31, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
-| No unknown control output after reset | four-state simulation | none over 2,118 `clk` and 397 `reg_clk` cycles of traffic, on the RTL and on both synthesized netlists of 71d7857 (run 31's session) | `flow/checks/four_state.sh` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.62% VDD, 0.66% VSS; top 1.60% VDD, 1.41% VSS, in sign-off | runs 29, 31 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (run 29); top: FAIL (run 31), 21 checks pass (levels, DRC, LVS, equivalence with the RTL, gate-level runs, power and drop among them), open on slack and electrical, failed on clocks (port skew 50.5 ps against 47.15 ps, clock pin slew at TT on 11 pins) and on six pending rows that the run showed passing and that were then removed; `runs/signoff.csv` holds run 29's lane and run 31's top | runs 29, 31 |
+| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on run 29's final netlist (80 s); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 32's final netlist (0 misses, 357 s), chains balanced within one flop on the placed and on the final database (`flow/check_floorplan.tcl`) | runs 29, 32, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
+| No unknown control output after reset | four-state simulation | none over 2,118 `clk` and 397 `reg_clk` cycles of traffic, on the RTL and on both synthesized netlists of 71d7857 (run 32's session) | `flow/checks/four_state.sh` |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.62% VDD, 0.66% VSS; top 1.60% VDD, 1.41% VSS, in sign-off | runs 29, 32 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (run 29); top: SIGNOFF OPEN (run 32), 27 checks pass, none fails, open on slack, electrical (slew on 45 pins) and clocks (clock pin slew at TT on 14 pins); `runs/signoff.csv` holds run 29's lane and run 32's top | runs 29, 32 |
 
 ## What is open
 
 Every item that signoff fails stands in `signoff/pending` with its figure.
 
+- Repair on the top's global routes (run 32). The global routing stage
+  now repairs slew, setup and hold on global route parasitics and routes
+  every net again after each of two passes; run 31, without it, read 690
+  slew pins at SS in sign-off, run 32 reads 45 (up to 0.425 ns), the pins
+  of nets that the last reroute changed, which no repair follows.
 - The ECO stage at the top adds no cell. It swaps threshold voltages alone
-  (run 31: 372 cells, -60.2 ps to -39.1 ps, no wire changed). Every round
-  that added cells has failed at the top so far: run 30's first round,
-  which routes every signal net again on its global routes (the lane's
-  recipe), timed -11.3 ps on those routes and read -244.2 ps once routed
-  and extracted, through long-wire BUFx2 buffers of its `repair_design`
-  that the detailed routes load with 24 to 33 fF; run 28's route of only
-  the changed nets read -185.6 ps against -39.4 ps promised; and in run 31
-  a round with slew, sizing and hold repair (1,875 nets changed) and one
-  with hold buffers alone (426 nets) both stopped with DRT-1231 on scan
+  (run 32: 60 cells, TNS -0.416 to -0.073 ns; run 31: 372 cells, -60.2 ps
+  to -39.1 ps). Every round that added cells on the routed top has failed
+  so far: run 30's reroute of every signal net read -244.2 ps once routed
+  and extracted, against -11.3 ps on its global routes; run 28's route of
+  only the changed nets read -185.6 ps against -39.4 ps promised; and in
+  run 31 a round with slew, sizing and hold repair (1,875 nets changed) and
+  one with hold buffers alone (426 nets) both stopped with DRT-1231 on scan
   enable pins of untouched nets and then stayed at 6,046 and 331 routing
-  violations, south of the lanes, at the clock root's delay buffers and at
-  lane 0's ingress buffer pins. Until a round that adds cells routes clean,
-  hold at FF (-23.5 ps, lane 3's reader into lane 3) and slew (690 pins at
-  SS, up to 0.562 ns) stay open.
-- Setup at the top: -39.1 ps after the swaps, inside the splitter
-  (`last_start[3]` to `far_reach_measured[20]`, 27 SLVT cells), whose
-  capture register is clocked 108 ps before its launch register. The
-  segment table's write data to lane 3's ingress buffers, which carried the
-  worst paths before the swaps (-59.1 ps), runs through BUFx2 placement
-  repeaters loaded with 34 to 38 fF on the global routes already.
-- Flat timing (run 31) finds two kinds of top nets that the views hide:
-  the scan link from lane 1's `scan_out` to lane 2's `scan_in` has no
+  violations south of the lanes.
+- Hold at the top's FF corner: -16.0 ps in run 32 (7 endpoints), the
+  segment table's write data into lane 1's first ingress buffer. The hold
+  repair on the global routes kept 15 ps, but the extracted clock tree is
+  faster than its global route estimate by 12.7 ps at FF on average over
+  the registers and by up to 24 ps on some branches (run 32's record), and
+  that path's launching register gained 18.1 ps on the memory. The lanes'
+  clock pins, which carried 20 ps more hold uncertainty in that repair,
+  have no miss. Why the estimate of the clock wires runs slow has not been
+  found; the margin or the estimate needs to cover the spread between
+  branches.
+- Setup at the top: -34.4 ps after the swaps (run 32), inside the splitter
+  (`last_start[2]` to `far_reach_measured[20]`), whose capture register is
+  clocked 94.2 ps before its launch register, through two clones of the
+  pass gate on different leaves (48.1 ps of it back as reconvergence
+  pessimism). The setup repair on the global routes took it to -19.1 ps
+  and no further; the skew needs the clock tree stage.
+- Flat timing (run 31) found two kinds of top nets that the views hide:
+  the scan link from lane 1's `scan_out` to lane 2's `scan_in` had no
   repeater (67.6 fF on the lane's output buffer, 447 ps of slew, -43.7 ps
   of setup in the functional mode), and the schema store's nets to lane 3
-  cross the die on two placement repeaters (-23.7 ps).
-- The top's clock tree of run 31 misses sign-off's port skew (50.5 ps
-  against 47.15 ps, the output FIFO's `m_axis_tvalid` register 50.6 ps
-  ahead of the mean) and clock pin slew at TT (62.9 ps against 60 ps on 11
-  pins of lane 2's reader). Run 30's tree, built with the same settings
-  before the reorder's fix, passed both.
+  crossed the die on two placement repeaters (-23.7 ps). The top's
+  constraints now set the kit's 320 ps slew limit on the design, so that
+  the lanes' pins, whose views state none, are repaired and checked
+  (run 32).
+- Clock pin slew at TT on the top: 79.4 ps on 14 pins in run 32 (60 ps
+  allowed). The clock tree stage's far sink move (`clock_sink_max_um` 60,
+  `clock_leaf_max_sinks` 24) hung four sinks from 71 to 86 um away on
+  `clkbuf_leaf_106_clk_regs`, which then drove 24 sinks over 60 by 52 um;
+  11 of the 14 pins are there. Port skew passes in run 32 (39.2 ps; run
+  31 failed at 50.5 ps with the same settings on another placement).
 - Hold after the top's clock tree. Run 30's stage repaired 1,808 endpoints
   with 3,110 buffers and mended 434 more, and ended at -9.9 ps (run 28:
   3,741 endpoints, -30.3 ps). Legalizing the hold buffers costs setup (run
@@ -133,15 +148,12 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   701.1 ps (run 28's placement); the clock gates still spread over about
   110 ps, and moving the outlying gates to other leaves made it worse
   (trial E, run 30's record).
-- Slew on the top: 690 pins over 0.32 ns at SS in run 31's sign-off, up to
-  0.562 ns, with no `repair_design` after routing; run 30's, with it, had 98
-  (up to 0.604 ns at the test enables of two clones of lane 2's merger
-  input register gate), run 28's 417.
 - Shift-mode hold from the scan inputs: -15.2 ps at SS from `scan_in[3]`
   to lane 0 in run 28's sign-off. The clock tree stage now mends it under
   the shift constraints (one buffer in run 30, +44.3 ps on estimates), and
   run 31's sign-off read -4.6 ps there (run 30: -2.0 ps, and -5.5 ps at FF
-  from `scan_in[4]`), which the mend, run before routing, does not reach.
+  from `scan_in[4]`), run 32's -3.0 ps at SS from `scan_in[4]` to the
+  register front end, which the mend, run before routing, does not reach.
   The ECO stage times the functional constraints only; reading the shift
   constraints and then the functional ones again in one session left the
   scan outputs misconstrained (scratch trial on run 31's global routes),
@@ -170,10 +182,10 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   took about 1 h 40 min to its views in run 22 (detailed routing 41 min and
   the ECO stage 22 min at 8 threads; run 15 took 1 h 46 min and 51 min) and
   its sign-off about 12 minutes; the top's placement and clock tree about
-  35 minutes (run 25), its global routing 502 s and detailed routing 3,675 s
-  at 14 threads, the swap round 247 s and the final stage 86 s (run 31),
-  and the top's sign-off run about 26 minutes, most of it in DRC (1,535 s
-  in run 31, on 302 of 1,508 windows; 4,217 s in run 19).
+  20 minutes (555 s and 676 s, run 32), its global routing with two repair
+  passes 2,195 s and detailed routing 3,910 s at 14 threads, the
+  swap round 222 s (run 32), and the top's sign-off run about 36 minutes,
+  most of it in DRC (1,911 s in run 32; 1,535 s in run 31).
 - The lane synthesizes to about 2.4 times its planned cell count, and the top
   besides the lanes to about 2.7 times its plan (R18).
 - Mutant survivors within the bars, at the freeze: in the lane's check, 10
