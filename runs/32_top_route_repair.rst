@@ -143,7 +143,9 @@ Sign-off
 Against run 31: slew from 690 pins to 45, hold at FF from -23.5 to -16.0
 ps (the lanes' pins, 43 of run 31's 83 misses, all pass), setup from -39.1
 to -34.4 ps and TNS from -0.259 to -0.073 ns, port skew from 50.5 ps (fail)
-to 39.2 ps (pass). Clock pin slew at TT grew from 62.9 ps on 11 pins to
+to 39.2 ps (pass). Of the 45 slew pins at SS, 20 were already over on
+the global routes after the stage's last reroute (44 pins there), and 25
+came over with detailed routing and extraction. Clock pin slew at TT grew from 62.9 ps on 11 pins to
 79.4 ps on 14. Power 357.0 mW at the workload, static drop 1.60% (11.2 mV).
 The pending rows (``signoff/pending``) carry these figures.
 

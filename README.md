@@ -96,8 +96,10 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
 - Repair on the top's global routes (run 32). The global routing stage
   now repairs slew, setup and hold on global route parasitics and routes
   every net again after each of two passes; run 31, without it, read 690
-  slew pins at SS in sign-off, run 32 reads 45 (up to 0.425 ns), the pins
-  of nets that the last reroute changed, which no repair follows.
+  slew pins at SS in sign-off, run 32 reads 45 (up to 0.425 ns): 20 were
+  already over on the routes of the stage's last reroute, which no repair
+  follows, and 25 came over with detailed routing and extraction, past the
+  repair's 15% margin.
 - The ECO stage at the top adds no cell. It swaps threshold voltages alone
   (run 32: 60 cells, TNS -0.416 to -0.073 ns; run 31: 372 cells, -60.2 ps
   to -39.1 ps). Every round that added cells on the routed top has failed
