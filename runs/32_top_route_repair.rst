@@ -29,8 +29,9 @@ found over the slew limit at SS:
    global routes, their estimates      222.1    354.4   573.9
    final, extracted                    320.2    363.7   562.2
 
-The clock tree stage's ``repair_design`` saw none of them, the global
-routes saw all of them, and no stage repaired on the global routes. The
+On the placement estimates that the clock tree stage's ``repair_design``
+used, none of them was over the limit; on the global routes 468 were (615
+within 15% of it), and no stage repaired on the global routes. The
 worst was a flush merger input register (SDFHx1) driving 73 um of wire to
 three loads: 187 ps estimated at the clock tree, 498 ps on the global
 routes, 562 ps extracted.
@@ -61,10 +62,10 @@ Global routing
 
    pass  repair_design                 setup repair         hold repair    after the reroute
    1     644 slew, 1 cap violations:   318 endpoints,       841 buffers    -23.3 ps, TNS -0.102 ns,
-         995 buffers in 641 nets       57 buffers, 459      (785           hold +6.1 ps, 109 slew lines
+         995 buffers in 641 nets       57 buffers, 459      (785           hold +6.1 ps, 109 slew pins
                                        resized (370 VT)     endpoints)
    2     140 slew violations:          102 endpoints,       89 buffers     -20.3 ps, TNS -0.081 ns,
-         217 buffers in 140 nets       13 buffers, 141                     hold +8.1 ps, 44 slew lines
+         217 buffers in 140 nets       13 buffers, 141                     hold +8.1 ps, 44 slew pins
                                        resized (123 VT)
 
    overflow 0 after each route; 52,780 cells, 4.5% SLVT
@@ -75,7 +76,7 @@ Global routing
    u_record_ingress.u_segments                  4       -5.4         -9.2
    u_record_ingress.u_splitter                  3      -20.3        -47.8
 
-No repair follows the last reroute, so the 44 lines of slew violations on
+No repair follows the last reroute, so the 44 pins over the slew limit on
 its routes stand as they are (the first pass's reroute had left 109).
 
 Detailed routing
@@ -145,8 +146,8 @@ ps (the lanes' pins, 43 of run 31's 83 misses, all pass), setup from -39.1
 to -34.4 ps and TNS from -0.259 to -0.073 ns, port skew from 50.5 ps (fail)
 to 39.2 ps (pass). Of the 45 slew pins at SS, 20 were already over on
 the global routes after the stage's last reroute (44 pins there), and 25
-came over with detailed routing and extraction. Clock pin slew at TT grew from 62.9 ps on 11 pins to
-79.4 ps on 14. Power 357.0 mW at the workload, static drop 1.60% (11.2 mV).
+came over with detailed routing and extraction. Clock pin slew at TT grew
+from 62.9 ps on 11 pins to 79.4 ps on 14. Power 357.0 mW at the workload, static drop 1.60% (11.2 mV).
 The pending rows (``signoff/pending``) carry these figures.
 
 Clock pin slew at TT, read again in a scratch session on the final
@@ -154,7 +155,7 @@ database with the typical views and the sign-off SPEF (79.4 ps, the same
 worst): 11 of the 14 pins hang on ``clkbuf_leaf_106_clk_regs`` (BUFx8, 24
 sinks over 60 by 52 um), which the clock tree stage's far sink move
 (``clock_sink_max_um`` 60, ``clock_leaf_max_sinks`` 24) gave four sinks
-from leaves 71 to 86 um away; the worst, lane 2's reader ``ing_data[25]``,
+from leaves 71.6 to 85.8 um away; the worst, lane 2's reader ``ing_data[25]``,
 stands 53.8 um from it. The other 3 hang on ``clkbuf_leaf_92_clk_regs``
 (22 sinks, up to 60.7 ps).
 
@@ -176,11 +177,11 @@ everywhere but at the lanes' branches, and by up to 24 ps more on some
 branches than on others at FF. The worst hold path's launching register,
 ``u_segments.write_data[199]``, arrived 18.1 ps earlier extracted and lane
 1's first ingress buffer 5.5 ps earlier, so the 15 ps margin of the hold
-repair on the global routes was not enough there. The extra uncertainty on
-the lanes' clock pins covered their 2 to 7 ps, and no lane pin misses.
+repair on the global routes was not enough there. Paths into the lanes,
+which carried 20 ps more hold uncertainty in that repair, have no miss.
 
 Own checks on this run: scan shift through the top's five chains PASS (357
-s), four-state simulation PASS, SLVT share PASS (lane 5.44%, top 4.59%,
+s), four-state simulation PASS (RTL and both synthesized netlists), SLVT share PASS (lane 5.44%, top 4.59%,
 total 5.31%), floorplan check PASS on the placed and the final database.
 
 Flat timing (``make flat-timing`` on this run's sign-off netlists and

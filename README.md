@@ -136,7 +136,7 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   (run 32).
 - Clock pin slew at TT on the top: 79.4 ps on 14 pins in run 32 (60 ps
   allowed). The clock tree stage's far sink move (`clock_sink_max_um` 60,
-  `clock_leaf_max_sinks` 24) hung four sinks from 71 to 86 um away on
+  `clock_leaf_max_sinks` 24) hung four sinks from 71.6 to 85.8 um away on
   `clkbuf_leaf_106_clk_regs`, which then drove 24 sinks over 60 by 52 um;
   11 of the 14 pins are there. Port skew passes in run 32 (39.2 ps; run
   31 failed at 50.5 ps with the same settings on another placement).
