@@ -180,6 +180,26 @@ branches than on others at FF. The worst hold path's launching register,
 repair on the global routes was not enough there. Paths into the lanes,
 which carried 20 ps more hold uncertainty in that repair, have no miss.
 
+The global route estimate's SPEF (``estimate_parasitics -global_routing
+-spef_file`` in a scratch session on this run's ``5_1_grt.odb``) against
+the sign-off SPEF, wire capacitance and resistance per net, final over
+estimate:
+
+.. code-block:: text
+
+   nets                      count   capacitance          resistance
+                                     median  range        median  range
+   clock tree leaf nets        265    0.81   0.50-1.39     0.81   0.51-0.99
+   clock tree trunk nets        78    0.92   0.46-1.42     0.91   0.64-1.25
+   lane clock branches          57    0.72   0.17-1.43     0.76   0.27-0.96
+   signal nets over 1 fF    18,527    1.01                 0.91
+
+The estimate of the clock wires runs about 20% high in both capacitance
+and resistance at the leaves, where the signal nets' capacitance agrees,
+and its error differs from net to net by a factor of about 2. Why the
+clock wires differ has not been found; the scratch session did not compare
+their layers or lengths.
+
 Own checks on this run: scan shift through the top's five chains PASS (357
 s), four-state simulation PASS (RTL and both synthesized netlists), SLVT share PASS (lane 5.44%, top 4.59%,
 total 5.31%), floorplan check PASS on the placed and the final database.

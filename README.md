@@ -117,9 +117,11 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   the registers and by up to 24 ps on some branches (run 32's record), and
   that path's launching register gained 18.1 ps on the memory. The lanes'
   clock pins, which carried 20 ps more hold uncertainty in that repair,
-  have no miss. Why the estimate of the clock wires runs slow has not been
-  found; the margin or the estimate needs to cover the spread between
-  branches.
+  have no miss. On run 32's nets the global route estimate of the clock
+  leaf wires runs about 20% high in capacitance and in resistance against
+  extraction (median; 0.50 to 1.39 of it from net to net), where the
+  signal nets' capacitance agrees. Why has not been found; the margin or
+  the estimate needs to cover the spread between branches.
 - Setup at the top: -34.4 ps after the swaps (run 32), inside the splitter
   (`last_start[2]` to `far_reach_measured[20]`), whose capture register is
   clocked 94.2 ps before its launch register, through two clones of the
