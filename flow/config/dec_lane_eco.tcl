@@ -36,3 +36,7 @@ set eco_memory_clock_cell BUFx12_ASAP7_75t_L
 # gate clones of the boundary finder, which the stage's repair passed and
 # sign-off read at 0.358 ns (0.32 ns allowed) at 12 of them.
 set eco_repair_design_options {-slew_margin 20 -cap_margin 10}
+
+# Threads for every round, pinned as for the route stage; round 1 routes
+# every signal net again.
+set eco_threads 14

@@ -42,3 +42,9 @@ set repair_after_global_route incremental
 # missed by 21.9 ps at FF (run 29's first attempt), so the lane's memories
 # take a BUFx12.
 set memory_clock_cell BUFx12_ASAP7_75t_L
+
+# Detailed routing threads
+# The lane routed at 8 threads beside other runs until run 29 (41 min 38 s,
+# peak 26.4 GB). Built alone by make, it routes at 14; its result repeats
+# only at this count.
+set route_threads 14
