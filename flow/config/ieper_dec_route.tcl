@@ -52,11 +52,20 @@ set scan_reorder 1
 # lane 0, where the same paths read +10.8 ps on estimates after the clock
 # tree on run 28's placement.
 set scan_hold_margin 30
+# Run 32 read -3.0 ps at SS and -4.2 ps at TT in shift mode at sign-off
+# from scan_in[4] into the register front end's chain (req_wdata[4]/SI)
+# with 30 ps here, so the scan inputs keep 45 ps.
+set scan_hold_margin 45
 # Far clock sinks move to their nearest leaf after the tree is built (see
 # cts.tcl): 19 pins on run 17's routes were 60 to 90.7 um from their buffer,
 # where the tree builder's clusters are 30 um across.
 set clock_sink_max_um 60
 set clock_leaf_max_sinks 24
+# Run 32's worst clock pin slew at TT, 79.4 ps (60 ps allowed) on 11 of
+# the 14 pins over, was on clkbuf_leaf_106_clk_regs (BUFx8), which the tree
+# builder gave 20 sinks and the move 4 more from 71.6 to 85.8 um away. A
+# leaf takes moved sinks only while it holds fewer than 20.
+set clock_leaf_max_sinks 20
 
 # Global routing
 # Layers are assigned by resistance, so that the long strip wires and clock
@@ -106,9 +115,16 @@ set root_delay_cell BUFx4_ASAP7_75t_L
 # second pass repairs the wires that the first pass's buffers got.
 set repair_after_global_route reroute
 set repair_passes 2
+# Run 32 left 44 pins over the slew limit after its second pass's reroute,
+# and sign-off found 45 at SS, 20 of them among those 44: a third pass
+# repairs the wires of the second pass's buffers.
+set repair_passes 3
 # On the same pins the extracted slew exceeded the global routes' estimate
 # by up to 13% (498 to 562 ps), so slew and capacitance keep 15%.
 set grt_repair_design_options {-slew_margin 15 -cap_margin 15}
+# The other 25 of run 32's 45 came over the limit only with detailed
+# routing and extraction (worst 424.5 ps, 33% over), so slew keeps 20%.
+set grt_repair_design_options {-slew_margin 20 -cap_margin 15}
 # Run 31 lost 14.3 ps of setup from its global routes to extraction.
 set grt_setup_margin 10
 # Hold: run 31 read -3.1 ps on its global routes and -23.5 ps at FF after
@@ -122,6 +138,12 @@ set grt_hold_margin 15
 # hold uncertainty instead of the constraints' 8 ps; with the 15 ps margin,
 # paths into the lanes keep 35 ps on the global routes.
 set grt_block_hold_uncertainty 28
+# Run 32's worst hold at FF, -16.0 ps, ends at an ingress buffer memory's
+# write data pin (u_segments.write_data[199] into lane 1's first buffer,
+# wd_in[199]): extracted, the launching register was clocked 18.1 ps and
+# the memory 5.5 ps earlier than on the global routes. The memories' clock
+# pins carry the lanes' 28 ps in the hold repair here too.
+set grt_memory_hold_uncertainty 28
 # Detailed routing threads
 # The top routes at 14 threads when nothing else runs beside it: at 8 it
 # took 2 h 29 min (run 17), and the ECO stage's whole reroute at 14 took

@@ -59,11 +59,12 @@ route_globally 5_1_grt
 # grt_hold_margin (the clock tree stage's hold_margin otherwise), and
 # grt_block_hold_uncertainty, a hold uncertainty in ps that the hardened
 # blocks' clock pins carry during the hold repair alone, in place of the
-# clock's own.
+# clock's own, and grt_memory_hold_uncertainty, the same for the clock pins
+# of the level's memories (the masters in macros).
 estimate_parasitics -global_routing
 proc repair_on_routes {} {
   global hold_margin repair_max_utilization grt_repair_design_options grt_setup_margin grt_hold_margin
-  global grt_block_hold_uncertainty hardened_blocks
+  global grt_block_hold_uncertainty grt_memory_hold_uncertainty hardened_blocks macros
   set design_options [expr {[info exists grt_repair_design_options] ? $grt_repair_design_options : {}}]
   set setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : 0}]
   set route_hold_margin [expr {[info exists grt_hold_margin] ? $grt_hold_margin : $hold_margin}]
@@ -88,11 +89,27 @@ proc repair_on_routes {} {
     }
     set_clock_uncertainty -hold $grt_block_hold_uncertainty $block_clock_pins
   }
+  set memory_clock_pins {}
+  if {[info exists grt_memory_hold_uncertainty]} {
+    foreach master $macros {
+      foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+        lappend memory_clock_pins {*}[get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+      }
+    }
+    if {[llength $memory_clock_pins] == 0} {
+      error "route: grt_memory_hold_uncertainty is set but no memory has a clock pin"
+    }
+    puts "route: [llength $memory_clock_pins] memory clock pins carry $grt_memory_hold_uncertainty ps of hold uncertainty"
+    set_clock_uncertainty -hold $grt_memory_hold_uncertainty $memory_clock_pins
+  }
   keep_references 0
   repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_max_utilization
   keep_references 1
   if {[llength $block_clock_pins] > 0} {
     unset_clock_uncertainty -hold $block_clock_pins
+  }
+  if {[llength $memory_clock_pins] > 0} {
+    unset_clock_uncertainty -hold $memory_clock_pins
   }
   detailed_placement
 }
