@@ -303,8 +303,14 @@ set released [get_ports -quiet {scan_en test_mode}]
 foreach port $released {
   unset_case_analysis $port
 }
+# The port budgets' reference registers are released too: their scan enable
+# pins share the nets that repair_design buffers, and on the lane built from
+# its clock tree by make (run 33) it stopped with RSZ-3006 on
+# u_decode.u_record_framer.framed_data[16]/SE, a kept register's load pin.
 if {$eco_repair_design} {
+  keep_references 0
   repair_design {*}$eco_repair_design_options
+  keep_references 1
 } else {
   puts "eco: repair_design left out by the level's ECO settings"
 }
