@@ -396,3 +396,14 @@ record check holds later runs to them.
      - 0
      - 52,780
      - `32 <32_top_route_repair.rst>`__
+   * - 33
+     - lane
+     - 71d7857, scripts 3e2d8c6 and 41aa0b3
+     - ``make signoff`` from an empty build folder: every stage to GDS and views, ECO (3 rounds), sign-off (OPEN: clock pin slew at TT on 1 pin; every other check passes)
+     - +2.0
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 72,758
+     - `33 <33_clean_build.rst>`__
