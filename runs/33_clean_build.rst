@@ -160,3 +160,167 @@ that reaches the timing. This explains the direction of run 32's clock
 arrival change (earlier extracted). The ratio's spread (0.58 to 0.82 for
 nine leaf nets in ten) would give branches errors of their own, as run 32
 saw at the top; the lane's clock arrivals were not compared here.
+
+A test of the far sink move on this lane's clock tree database (scratch
+session, ``clock_eco.tcl`` with 40 and with 50 um): it finds the register
+and leaves it, "has no leaf root", since the move looks for the root of a
+sink's driver through the leaf buffers' names alone and this driver is a
+trunk buffer. Moving such a sink needs that lookup to accept trunk buffers
+as well; the lane's settings and the script are unchanged in this run.
+
+Top
+---
+
+``make top`` on the views above, with the settings of f2b4e14 against run
+32:
+
+- The memories' clock pins carry 28 ps of hold uncertainty during the hold
+  repair on the global routes (``grt_memory_hold_uncertainty``), as the
+  lanes' clock pins did already: run 32's worst hold at FF, -16.0 ps, ended
+  at an ingress buffer memory.
+- A third repair pass on the global routes, and 20% slew margin in
+  ``repair_design`` there (15% in run 32).
+- A clock leaf takes sinks from the far sink move only while it holds
+  fewer than 20 (24 in run 32, whose leaf of 20 + 4 sinks gave 79.4 ps of
+  clock pin slew at TT).
+- The scan inputs keep 45 ps of shift hold at the clock tree stage (30 ps
+  in run 32).
+
+Stage times (seconds): floorplan 15, grid 144, placement 581, clock tree
+848, global routing with three repair passes 3,331, detailed routing 3,067
+at 14 threads (peak 22.3 GB), ECO 236, final 111, picture 6, GDS 23; 8,366 s
+(2 h 19 min) for ``make top`` in all, the lane's stages up to date.
+
+.. code-block:: text
+
+   4_place: 46,454 cells, WNS +7.8 ps, hold -13.3 ps (ideal clocks)
+   5_cts:   51,047 cells, WNS -8.9 ps, TNS -56.1 ps, hold -2.2 ps
+            hold repair 2,995 buffers on 1,587 endpoints, mend 437 buffers,
+            5 endpoints left under the margin (port or setup slack under 100 ps);
+            far sink move: 12 clock pins over 60 um, 9 moved, 3 left
+            (62.7 to 63.9 um, no nearer leaf with room)
+
+   pass  repair_design               setup repair           hold repair        after the reroute
+   1     720 slew, 1 cap:            278 endpoints,         1,129 endpoints    -28.4 ps, TNS -0.397 ns,
+         1,107 buffers in 704 nets   74 buffers, 420        (-36.2 to +13.8    hold +6.5 ps, 106 slew pins
+                                     resized (363 VT)       ps with the 28 ps)
+   2     166 slew:                   103 endpoints,         96 endpoints,      -18.2 ps, TNS -0.308 ns,
+         238 buffers in 163 nets     11 buffers, 147        103 buffers        hold +13.3 ps, 10 slew pins
+                                     resized (122 VT)
+   3     48 slew:                    99 endpoints,          22 endpoints,      -14.7 ps, TNS -0.192 ns,
+         70 buffers in 47 nets       11 buffers, 74         26 buffers         hold +13.4 ps, 23 slew pins
+                                     resized (69 VT)
+
+   overflow 0 after each route; 54,001 cells, 4.5% SLVT
+
+In pass 1 the hold repair's own count reads one buffer (RSZ-0032), while
+the database's hold buffers rose from 2,994 after the clock tree to 4,432
+after the stage (passes 2 and 3 report 129), so that pass inserted about
+1,300 (instance names counted in a scratch session).
+
+Detailed routing: 0 violations after 17 passes (23,983 after the first,
+6,239, 4,882, 793, 372, 185, 170, 167, 160, 54, 28, 28, 2, 1, 1, 1, 0),
+3,067 s.
+
+The ECO stage (threshold voltage swaps alone): 35 cells in one pass, no
+net changed.
+
+.. code-block:: text
+
+   eco: before ss wns_ps -35.5 tns_ps -307.2 worst_hold_ps 16.9
+   eco: before ff wns_ps 135.7 tns_ps 0.0 worst_hold_ps 5.0
+   eco: after ss wns_ps -26.9 tns_ps -85.6 worst_hold_ps 16.9
+   eco: after ff wns_ps 143.8 tns_ps 0.0 worst_hold_ps 5.0
+
+Final stage, extracted: WNS -26.9 ps (4 endpoints, all in the splitter),
+TNS -0.086 ns, hold +5.0 ps at FF, 54,001 cells, 4.6% SLVT.
+
+.. image:: img/ieper_dec_final_run33.png
+   :width: 600
+   :alt: Top after the final stage, run 33
+
+Sign-off of the top
+-------------------
+
+A first ``signoff run signoff/ieper_dec.toml --record`` (1,619 s) failed
+only on ``clocks`` because run 32's pending row for clock pin slew no
+longer had a miss under it ("remove the row"). With the row removed and
+the other two rows set to this run's figures, the run again (``--record
+--out build/signoff/ieper_dec_b``, 1,739 s, DRC 1,730 s):
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS: 22 pins over; worst u_flush_merger.u_output_fifo.g_entry[4].low_data[236]/D
+                      0.4114 ns (at most 0.32), g_entry[3].low_data[236]/D the same;
+                      slew/func/TT: 7 pins over (0.377 ns); slew/func/FF: 7 pins over (0.3614 ns); the same in shift
+   OPEN  slack        setup/func/SS: -0.026907 ns, u_splitter.last_start[0] to u_splitter.far_reach_measured[19];
+                      4 of 23500 endpoints miss, by 0.08561 ns in all
+                      hold/shift/SS: -0.006326 ns, scan_in[4] to u_reg_frontend.req_wdata[6]/SI; 1 endpoint
+                      hold/shift/TT: -0.006284 ns; hold/shift/FF: -0.00778 ns
+   OPEN  levels       dec_lane: its report says OPEN
+   PASS  lock, rebuilt, size, placement, structure, equiv, crossings, bench, grid, design, coverage,
+         gatesim, parasitics, macros, corners, rtl, power, clocks, constrained, exceptions, sdc, ir,
+         mutants, routing, lvs, drc, goals
+   figures: setup_slack_ns=-0.026907 hold_slack_ns=-0.00778 power_mw=356.99 cell_area_um2=8100.3
+   SIGNOFF OPEN ieper_dec (not signed off): 27 passed; open: slack, electrical, levels
+
+Clocks: clock pin slew 56.8 ps at TT (60 allowed) at
+``u_segments.dropped_inc[1]``, one of the three far sinks that found no
+leaf with room; port skew 27.0 ps on ``clk`` at SS (47.15 allowed). Static
+drop 1.60% on VDD and 1.41% on VSS (2.0% allowed). Power 357.0 mW at the
+workload. Functional hold is met at every corner: the worst at FF is +5.0
+ps in the flow's final report, and sign-off's worst hold, -7.8 ps at FF,
+is the shift path alone.
+
+Against run 32: setup -34.4 to -26.9 ps (TNS -0.073 to -0.086 ns), hold in
+the functional mode -16.0 ps at FF to met, slew pins at SS 45 to 22, clock
+pin slew at TT 79.4 ps on 14 pins to 56.8 ps (pass), port skew 39.2 to
+27.0 ps; shift hold from ``scan_in[4]`` -3.0 to -6.3 ps at SS; 52,780 to
+54,001 cells.
+
+The setup miss is run 32's: at the clock tree stage (scratch session on
+this run's ``5_cts.odb``, placement estimates) the same path read -9.7 ps
+with the capture register clocked 100 ps before the launch register, and
+in sign-off 89.3 ps (launch at 600.3 ps through
+``u_pass_gate.u_icg_clone29`` under ``clkbuf_leaf_26_clk``, capture at
+511.0 ps through ``u_icg_clone36`` under ``clkbuf_leaf_25_clk``; the two
+branches part below ``clkbuf_1_0_2_clk``). The logic between them is 854
+ps at the clock tree stage.
+
+Own checks
+----------
+
+On this run's final databases and sign-off netlists:
+
+- Scan shift: lane 4 chains, 0 misses (84 s); top 5 chains (4 of 12,678
+  to 12,679 flops through the lanes, ``reg_clk`` 77), 0 misses (263 s).
+  PASS.
+- Four-state simulation on the RTL and both synthesized netlists: PASS.
+- SLVT share: lane 5.40%, top 4.58%, total with four lanes 5.27%. PASS.
+- Floorplan check on the placed and the final database of both levels:
+  PASS.
+- Target checks (flush bound and window start): PASS, 11 runs.
+- Flat timing (``make flat-timing``, 1,383 s, on the first sign-off run's
+  netlists and SPEFs; the second run read the same final database): FAIL.
+
+.. code-block:: text
+
+   mode   corner   inside the lanes      top outside the lanes
+                   setup     hold        setup     hold
+   func   SS         2.0     22.0        -56.9     16.9
+   func   TT       225.8     14.8         96.4     12.0
+   func   FF       342.5      7.2        158.2      5.0
+   shift  SS      6686.2     21.3        746.6     -4.9
+   shift  TT      6748.9     14.8        809.1     -3.4
+   shift  FF      6784.6      7.2        845.1     -4.2
+
+The worst setup, -56.9 ps, is again an input port path
+(``s_axis_tkeep[31]`` into the splitter's ``fifo_valid_end[4]``; 5
+violating paths in the check's path file), timed against the mean clock arrival over every register of
+the flat design, as in run 32; the top's own constraints time it against
+the top's registers and it meets there. The shift hold misses are the
+``scan_in[4]`` path that sign-off reads at -6.3 to -7.8 ps. The top has 3
+untimed endpoints in the functional mode and 15 in shift (listed in the
+check's ``untimed`` files, e.g. ``place15752/Y``); they were not examined
+this session. The TT row's setup inside the lanes was not read off the
+table (the cells marked -).

@@ -407,3 +407,14 @@ record check holds later runs to them.
      - 0
      - 72,758
      - `33 <33_clean_build.rst>`__
+   * - 33
+     - top
+     - 71d7857, scripts f2b4e14 and 41aa0b3, on run 33's lane
+     - ``make top`` from an empty build folder: repair on the global routes in three passes, routed, ECO (threshold voltage swaps alone), GDS, sign-off (OPEN: setup in the splitter, shift hold from ``scan_in[4]``, slew on 22 pins, the lane open; every other check passes)
+     - -26.9
+     - -0.086
+     - +5.0
+     - 0
+     - 0
+     - 54,001
+     - `33 <33_clean_build.rst>`__

@@ -10,21 +10,21 @@ AXI4-Stream. It is built in ASAP7 at 1.06 GHz (943 ps). One hardened lane
 
 <img src="runs/img/ieper_dec_eco_run19.png" width="480" alt="Top after the ECO stage: four lanes along the north edge over the strip of ingress buffers and the merger">
 
-**Status: the lane is signed off; the top is not.** The lane of the
-current netlist reads `SIGNOFF PASS dec_lane` (run 29: 27 checks pass, setup
-+2.1 ps, hold +9.2 ps, clock pin slew 58.7 ps at TT, static drop 0.66%),
-from run 26's clock tree and routes with three ECO rounds: memory clock pins
-on tree buffers of their own, repair with slew margins and every signal net
-routed again, threshold voltage swaps, and a hold round. The top was laid out
-again on run 29's lane in run 32, from placement, with slew, setup and hold
-repaired on its global routes in two passes, and reads `SIGNOFF OPEN
-ieper_dec`: 27 checks pass (DRC, LVS, equivalence with the RTL, gate-level
-runs, port skew at 39.2 ps, 357.0 mW and 1.60% static drop among them), no
-check fails, and three stay open in `signoff/pending`: setup by 34.4 ps
-(inside the splitter, from clock skew), hold by 16.0 ps at FF (the segment
-table's write data into lane 1's first ingress buffer) and by 3.0 ps at SS
-in shift mode, slew on 45 pins (up to 0.425 ns) and clock pin slew at TT
-(79.4 ps on 14 pins). The RTL is frozen at 317e278, with the two port
+**Status: neither level is signed off.** Run 33 built both levels with
+`make signoff` from an empty build folder, so every figure below comes from
+committed files. The lane reads `SIGNOFF OPEN dec_lane`: 26 checks pass
+(setup +2.0 ps, hold +8.5 ps, DRC, LVS, equivalence, gate-level runs, 68.2
+mW, static drop 0.81%), and one stays open in `signoff/pending`: clock pin
+slew 62.2 ps at TT (60 ps allowed) on one register that the tree builder
+hung on a trunk buffer. Run 29's lane, signed off but built stage by stage
+outside `make`, is replaced. The top, on run 33's lane views, reads
+`SIGNOFF OPEN ieper_dec`: 27 checks pass (clock pin slew and port skew,
+hold in the functional mode at every corner, DRC, LVS, equivalence,
+gate-level runs, 357.0 mW and 1.60% static drop among them), and three stay
+open: slack (setup -26.9 ps inside the splitter, from clock skew between two
+clones of the pass gate; shift-mode hold -6.3 ps at SS and -7.8 ps at FF from
+`scan_in[4]`), electrical (slew on 22 pins at SS, up to 0.411 ns) and
+levels (the lane is open). The RTL is frozen at 317e278, with the two port
 changes after it.
 
 ## RTL freeze
@@ -62,44 +62,45 @@ laid out again from synthesis at 71d7857.
 ## Targets and results
 
 Figures name the run that made them; the run records are in [runs/](runs/index.rst).
-The lane layouts of runs 22, 26 and 29 come from 71d7857 (the freeze with both
+The lane layouts of runs 22, 26, 29 and 33 come from 71d7857 (the freeze with both
 port changes and R24's arming). The top's layouts of runs 17 and 19 come from
 9be4f7f with run 15's lane, before R24 changed the netlists; run 28 routes
-the top of the current netlist on run 26's lane views, and runs 30 to 32
-on run 29's. The bench figures are the same at 67d3c7d, at the freeze, after the
+the top of the current netlist on run 26's lane views, runs 30 to 32
+on run 29's, and run 33 on run 33's lane, all built by `make` from an
+empty build folder. The bench figures are the same at 67d3c7d, at the freeze, after the
 two port changes and after R24.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.1 ps, TNS 0 after three ECO rounds, passed in sign-off | run 29 |
-| Hold, lane, every corner | no negative slack | +9.2 ps (record figure), met at every corner in sign-off | run 29 |
-| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -34.4 ps (4 of 23,508 endpoints, TNS -0.073 ns), hold -16.0 ps at FF (7 endpoints), met at SS and TT in the functional mode; in shift -3.0 ps at SS and -4.2 ps at TT from `scan_in[4]`, -16.0 ps at FF; in sign-off after the ECO stage (threshold voltage swaps alone); run 31: setup -39.1 ps, hold -23.5 ps | run 32 |
-| Flat timing, four lanes in place | no negative slack, every mode and corner | inside every lane setup +2.1 ps and hold +9.2 ps or more in every mode and corner (run 31's misses at the lane 1 to lane 2 scan link and the schema store to lane 3 are gone); top outside the lanes: func SS setup -55.1 ps (an input port path, against a mean arrival of 685.8 ps over every register of the flat design), hold -16.0 ps at FF in both modes, in shift -2.8 ps at SS and -2.1 ps at TT; func TT met (+88.7 ps, +6.8 ps) (per lane and port group in the record) | run 32 |
+| Core clock, lane, routed and extracted | 943 ps at SS, no negative slack | WNS +2.0 ps, TNS 0 after the ECO stage (run 29: +2.1 ps), passed in sign-off | run 33 |
+| Hold, lane, every corner | no negative slack | +8.5 ps at FF (record figure), met at every corner in sign-off | run 33 |
+| Core clock, top, routed and extracted | 943 ps at SS, no negative slack at any corner | setup -26.9 ps (4 of 23,500 endpoints, TNS -0.086 ns, all in the splitter); hold met at every corner in the functional mode (+5.0 ps at FF); in shift -6.3 ps at SS and TT and -7.8 ps at FF from `scan_in[4]` (1 endpoint); in sign-off after the ECO stage (threshold voltage swaps alone); run 32: setup -34.4 ps, hold -16.0 ps at FF | run 33 |
+| Flat timing, four lanes in place | no negative slack, every mode and corner | inside every lane setup +2.0 ps and hold +7.2 ps or more in every mode and corner; top outside the lanes: func SS setup -56.9 ps (an input port path, `s_axis_tkeep[31]` into the splitter, against the mean arrival over every register of the flat design), shift hold -4.9 ps at SS, -3.4 ps at TT and -4.2 ps at FF; func TT and FF met (per lane and port group in the record) | run 33 |
 | Field-dense throughput | at least 7,600 values per 1,000 cycles | 7,693 | bench `workload`, RTL at the freeze and with both port changes; runs 09 and 15 (gate-level simulation passes) |
-| Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 73,376 after the ECO stage, at `FIELD_SLOTS` = 3 | run 29 |
-| Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857, 50,570 after the clock tree, 52,780 after the repair on the global routes and after the ECO stage | run 32 |
-| SLVT share | at most 28% of cells | lane 5.44%, top 4.59%, total with four lanes 5.31% (`flow/checks/slvt_share.tcl` on run 29's lane and run 32's top) | runs 29, 32 |
+| Lane size | planned 27,000 cells (`FIELD_SLOTS` 3 to 5) | 63,544 synthesized, 72,758 after the ECO stage, at `FIELD_SLOTS` = 3 | run 33 |
+| Top size besides the lanes | planned 15,000 cells | 41,980 synthesized at 71d7857, 51,047 after the clock tree, 54,001 after the repair on the global routes and after the ECO stage | run 33 |
+| SLVT share | at most 28% of cells | lane 5.40%, top 4.58%, total with four lanes 5.27% (`flow/checks/slvt_share.tcl`) | run 33 |
 | Lane outline | aspect 1.5, 48% starting utilization | 118.80 x 178.20 um die, aspect 1.5000, 48.19% at the floorplan | run 22, CI |
 | Lane pins and layers | all on the south edge, M1 to M6 | held by `flow/check_floorplan.tcl` on the routed lane (no signal wire above M6) | run 11 |
 | Top floorplan | lanes in a row along the north, channels at most 12 um | 517.37 x 282.96 um die, channels 9.98 to 10.02 um (floorplan report) | runs 16, 17 |
 | Flush grant to output register | at most 6 cycles | at most 6 cycles over 7,127 chunks, merger assertion and bench checker in every run | `flow/checks/target_checks.sh`, RTL at the freeze and again with both port changes |
 | Next window start | resolved in one cycle | every field window over the 11 runs (21,179 windows) | `flow/checks/target_checks.sh`, RTL at the freeze |
-| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on run 29's final netlist (80 s); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on run 32's final netlist (0 misses, 357 s), chains balanced within one flop on the placed and on the final database (`flow/check_floorplan.tcl`) | runs 29, 32, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
-| No unknown control output after reset | four-state simulation | none over 2,118 `clk` and 397 `reg_clk` cycles of traffic, on the RTL and on both synthesized netlists of 71d7857 (run 32's session) | `flow/checks/four_state.sh` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.62% VDD, 0.66% VSS; top 1.60% VDD, 1.41% VSS, in sign-off | runs 29, 32 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (run 29); top: SIGNOFF OPEN (run 32), 27 checks pass, none fails, open on slack, electrical (slew on 45 pins) and clocks (clock pin slew at TT on 14 pins); `runs/signoff.csv` holds run 29's lane and run 32's top | runs 29, 32 |
+| Scan | full scan, chains balanced, one domain each | lane: 4 chains of 2,546 to 2,547 flops shift clean on the final netlist (84 s); top: 4 `clk` chains of 12,678 to 12,679 flops through the four lanes and a `reg_clk` chain of 77 shift clean on the final netlist (0 misses, 263 s), chains balanced within one flop on the placed and on the final database (`flow/check_floorplan.tcl`) | run 33, `flow/checks/scan_shift.py`, `flow/check_floorplan.tcl` |
+| No unknown control output after reset | four-state simulation | none over 2,118 `clk` and 397 `reg_clk` cycles of traffic, on the RTL and on both synthesized netlists of 71d7857 (run 33's session) | `flow/checks/four_state.sh` |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.81% VDD, 0.73% VSS; top 1.60% VDD, 1.41% VSS, in sign-off | run 33 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF OPEN, 26 checks pass, open on clocks (clock pin slew 62.2 ps at TT on one pin); top: SIGNOFF OPEN, 27 checks pass, none fails, open on slack, electrical (slew on 22 pins) and levels (the lane is open); `runs/signoff.csv` holds run 33's lane and top | run 33 |
 
 ## What is open
 
 Every item that signoff fails stands in `signoff/pending` with its figure.
 
-- Repair on the top's global routes (run 32). The global routing stage
-  now repairs slew, setup and hold on global route parasitics and routes
-  every net again after each of two passes; run 31, without it, read 690
-  slew pins at SS in sign-off, run 32 reads 45 (up to 0.425 ns): 20 were
-  already over on the routes of the stage's last reroute, which no repair
-  follows, and 25 came over with detailed routing and extraction, past the
-  repair's 15% margin.
+- Repair on the top's global routes. The global routing stage repairs
+  slew, setup and hold on global route parasitics and routes every net
+  again after each of three passes (run 33; two in run 32). Sign-off reads
+  22 pins over the slew limit at SS (up to 0.411 ns, the output FIFO's
+  `low_data[236]` inputs; run 32: 45, run 31 without this repair: 690);
+  the stage's last reroute left 23 over, which no repair follows. Which of
+  the 22 were among those 23 was not compared.
 - The ECO stage at the top adds no cell. It swaps threshold voltages alone
   (run 32: 60 cells, TNS -0.416 to -0.073 ns; run 31: 372 cells, -60.2 ps
   to -39.1 ps). Every round that added cells on the routed top has failed
@@ -110,24 +111,26 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   one with hold buffers alone (426 nets) both stopped with DRT-1231 on scan
   enable pins of untouched nets and then stayed at 6,046 and 331 routing
   violations south of the lanes.
-- Hold at the top's FF corner: -16.0 ps in run 32 (7 endpoints), the
-  segment table's write data into lane 1's first ingress buffer. The hold
-  repair on the global routes kept 15 ps, but the extracted clock tree is
-  faster than its global route estimate by 12.7 ps at FF on average over
-  the registers and by up to 24 ps on some branches (run 32's record), and
-  that path's launching register gained 18.1 ps on the memory. The lanes'
-  clock pins, which carried 20 ps more hold uncertainty in that repair,
-  have no miss. On run 32's nets the global route estimate of the clock
-  leaf wires runs about 20% high in capacitance and in resistance against
-  extraction (median; 0.50 to 1.39 of it from net to net), where the
-  signal nets' capacitance agrees. Why has not been found; the margin or
-  the estimate needs to cover the spread between branches.
-- Setup at the top: -34.4 ps after the swaps (run 32), inside the splitter
-  (`last_start[2]` to `far_reach_measured[20]`), whose capture register is
-  clocked 94.2 ps before its launch register, through two clones of the
-  pass gate on different leaves (48.1 ps of it back as reconvergence
-  pessimism). The setup repair on the global routes took it to -19.1 ps
-  and no further; the skew needs the clock tree stage.
+- Hold at the top's FF corner is met in the functional mode (+5.0 ps,
+  run 33; run 32: -16.0 ps at a memory's write data). The memories' clock
+  pins now carry the lanes' 28 ps of hold uncertainty during the hold
+  repair on the global routes. The cost: that repair inserted about 1,440
+  hold buffers in run 33 (the database's count; the repair's own message
+  reads 1 in its first pass). The global router's wire lengths run about
+  40% over the detailed routes on clock nets and 15 to 20% on signal nets
+  over 10 um (run 33's record, measured on the lane), which is why the
+  extracted clock tree is faster than its estimate (run 32); the margin
+  covers it, the estimate is not corrected.
+- Setup at the top: -26.9 ps after the swaps (run 33; -34.4 ps in run 32),
+  inside the splitter (`last_start[0]` to `far_reach_measured[19]`, 4
+  endpoints), whose capture register is clocked 89.3 ps before its launch
+  register: the launch hangs on the pass gate's clone 29 under
+  `clkbuf_leaf_26_clk` (four gates, 13 registers on the clone at 47 ps of
+  slew), the capture on clone 36 under `clkbuf_leaf_25_clk`, from
+  different branches below `clkbuf_1_0_2_clk` (48.1 ps of it back as
+  reconvergence pessimism). The same skew stood at the clock tree stage
+  (100 ps on placement estimates). The repair on the global routes took it
+  to -14.7 ps and no further; the skew needs the clock tree stage.
 - Flat timing (run 31) found two kinds of top nets that the views hide:
   the scan link from lane 1's `scan_out` to lane 2's `scan_in` had no
   repeater (67.6 fF on the lane's output buffer, 447 ps of slew, -43.7 ps
@@ -136,12 +139,18 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   constraints now set the kit's 320 ps slew limit on the design, so that
   the lanes' pins, whose views state none, are repaired and checked
   (run 32).
-- Clock pin slew at TT on the top: 79.4 ps on 14 pins in run 32 (60 ps
-  allowed). The clock tree stage's far sink move (`clock_sink_max_um` 60,
-  `clock_leaf_max_sinks` 24) hung four sinks from 71.6 to 85.8 um away on
-  `clkbuf_leaf_106_clk_regs`, which then drove 24 sinks over 60 by 52 um;
-  11 of the 14 pins are there. Port skew passes in run 32 (39.2 ps; run
-  31 failed at 50.5 ps with the same settings on another placement).
+- Clock pin slew at TT on the top passes in run 33 (56.8 ps, 60 allowed;
+  port skew 27.0 ps), with clock leaves taking far sinks only below 20
+  sinks (run 32: 79.4 ps on 14 pins, 11 on a leaf of 20 + 4 moved sinks).
+  Three far sinks stay 62.7 to 63.9 um from their leaf, with no nearer
+  leaf that had room.
+- Clock pin slew at TT in the lane: 62.2 ps on one register (run 33),
+  `u_store.u_flush.buffer_count[1][1]`, which the tree builder hung on the
+  trunk buffer `clkbuf_3_2_0_clk_regs` 52.1 um away, clocked at 121.2 ps
+  against up to 306.7 ps over the lane. The lane's clock tree stage runs
+  no far sink move, and the move in `flow/scripts/clock_eco.tcl` finds the
+  root of a sink's driver through leaf buffer names only, so it leaves a
+  sink on a trunk buffer where it is (scratch test on run 33's clock tree).
 - Hold after the top's clock tree. Run 30's stage repaired 1,808 endpoints
   with 3,110 buffers and mended 434 more, and ended at -9.9 ps (run 28:
   3,741 endpoints, -30.3 ps). Legalizing the hold buffers costs setup (run
@@ -152,13 +161,12 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   701.1 ps (run 28's placement); the clock gates still spread over about
   110 ps, and moving the outlying gates to other leaves made it worse
   (trial E, run 30's record).
-- Shift-mode hold from the scan inputs: -15.2 ps at SS from `scan_in[3]`
-  to lane 0 in run 28's sign-off. The clock tree stage now mends it under
-  the shift constraints (one buffer in run 30, +44.3 ps on estimates), and
-  run 31's sign-off read -4.6 ps there (run 30: -2.0 ps, and -5.5 ps at FF
-  from `scan_in[4]`), run 32's -3.0 ps at SS from `scan_in[4]` to the
-  register front end, which the mend, run before routing, does not reach.
-  The ECO stage times the functional constraints only; reading the shift
+- Shift-mode hold from the scan inputs: -6.3 ps at SS and TT and -7.8 ps
+  at FF from `scan_in[4]` to the register front end's `req_wdata[6]` in
+  run 33's sign-off, although the clock tree stage mended the scan inputs
+  to 45.0 ps of hold on placement estimates (5 buffers; run 32 kept 30 ps
+  and read -3.0 ps at SS). The repair on the global routes and the ECO
+  stage time the functional constraints only. Reading the shift
   constraints and then the functional ones again in one session left the
   scan outputs misconstrained (scratch trial on run 31's global routes),
   so a mend after routing needs a session of its own.
@@ -171,25 +179,27 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   the capture register share no clock path. On the routed lane's views the
   worst was the `s_axis_tready` buffer tree into the input buffer's write
   enables (-26.2 ps at the clock tree, run 16).
-- The lane's build. The signed-off lane (run 29) is run 26's clock tree and
-  routes with ECO rounds run stage by stage in a checkout of their own; the
-  flow now places the memory clock buffers in the clock tree stage, and a
-  lane built so by `make` from its clock tree has not been made or signed
-  off. The ECO stage's route of only the changed nets stopped with
-  DRT-1231 and stayed at 107 violations on the retry (run 29, attempt a);
-  round 1 now routes every signal net again (about 40 minutes).
+- The lane's build. Run 33's lane is built by `make` from synthesis, with
+  the memory clock buffers placed in the clock tree stage and three ECO
+  rounds (round 1 routes every signal net again, 35 minutes at 14
+  threads). The ECO stage's `repair_design` stopped with RSZ-3006 on a port
+  budget reference register's scan enable pin until 41aa0b3 released those
+  registers for it.
 - The top's clock tree is delayed at its root by about 180 to 255 ps so that
   the farthest lane, 535 um of repeated wire from the west clock port, can
   meet it (R20). The top's registers are then clocked most of a period late,
   which costs derate on the clock paths that a lane and the top do not share.
-- `make signoff` has not run from a clean checkout. Stage times: the lane
-  took about 1 h 40 min to its views in run 22 (detailed routing 41 min and
-  the ECO stage 22 min at 8 threads; run 15 took 1 h 46 min and 51 min) and
-  its sign-off about 12 minutes; the top's placement and clock tree about
-  20 minutes (555 s and 676 s, run 32), its global routing with two repair
-  passes 2,195 s and detailed routing 3,910 s at 14 threads, the
-  swap round 222 s (run 32), and the top's sign-off run about 36 minutes,
-  most of it in DRC (1,911 s in run 32; 1,535 s in run 31).
+- `make signoff` from an empty build folder (run 33) was not timed in
+  one piece: it stopped once at the lane's ECO stage (fixed, then started
+  again from there), and it was stopped by hand after the lane's views so
+  that the lane's sign-off could run beside the top's layout. Stage times
+  add up to about 1 h 31 min for the lane to its views (detailed routing
+  1,602 s and the ECO stage 2,098 s at 14 threads), 2 h 19 min for the top
+  to GDS (global routing with three repair passes 3,331 s, detailed
+  routing 3,067 s at 14 threads), about 13 minutes for the lane's sign-off
+  and 27 minutes for the top's (DRC 1,609 s), and about 23 minutes for
+  flat timing and 10 minutes for the other own checks: 18,193 s (5 h 3 min)
+  one after the other.
 - The lane synthesizes to about 2.4 times its planned cell count, and the top
   besides the lanes to about 2.7 times its plan (R18).
 - Mutant survivors within the bars, at the freeze: in the lane's check, 10
