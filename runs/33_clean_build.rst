@@ -316,11 +316,10 @@ On this run's final databases and sign-off netlists:
 
 The worst setup, -56.9 ps, is again an input port path
 (``s_axis_tkeep[31]`` into the splitter's ``fifo_valid_end[4]``; 5
-violating paths in the check's path file), timed against the mean clock arrival over every register of
-the flat design, as in run 32; the top's own constraints time it against
-the top's registers and it meets there. The shift hold misses are the
+violating paths in the check's path file), timed against the mean clock
+arrival over every register of the flat design, as in run 32; the top's
+own constraints time it against the top's registers and it meets there. The shift hold misses are the
 ``scan_in[4]`` path that sign-off reads at -6.3 to -7.8 ps. The top has 3
 untimed endpoints in the functional mode and 15 in shift (listed in the
 check's ``untimed`` files, e.g. ``place15752/Y``); they were not examined
-this session. The TT row's setup inside the lanes was not read off the
-table (the cells marked -).
+this session.
