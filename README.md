@@ -102,8 +102,9 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   the stage's last reroute left 23 over, which no repair follows. Which of
   the 22 were among those 23 was not compared.
 - The ECO stage at the top adds no cell. It swaps threshold voltages alone
-  (run 32: 60 cells, TNS -0.416 to -0.073 ns; run 31: 372 cells, -60.2 ps
-  to -39.1 ps). Every round that added cells on the routed top has failed
+  (run 33: 35 cells, -35.5 to -26.9 ps, TNS -0.307 to -0.086 ns; run 32:
+  60 cells, TNS -0.416 to -0.073 ns; run 31: 372 cells, -60.2 ps to -39.1
+  ps). Every round that added cells on the routed top has failed
   so far: run 30's reroute of every signal net read -244.2 ps once routed
   and extracted, against -11.3 ps on its global routes; run 28's route of
   only the changed nets read -185.6 ps against -39.4 ps promised; and in
@@ -118,9 +119,9 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   hold buffers in run 33 (the database's count; the repair's own message
   reads 1 in its first pass). The global router's wire lengths run about
   40% over the detailed routes on clock nets and 15 to 20% on signal nets
-  over 10 um (run 33's record, measured on the lane), which is why the
-  extracted clock tree is faster than its estimate (run 32); the margin
-  covers it, the estimate is not corrected.
+  over 10 um (run 33's record, measured on the lane), which agrees with
+  the extracted clock tree running faster than its estimate (run 32). The
+  uncertainty covered it in run 33; the estimate is not corrected.
 - Setup at the top: -26.9 ps after the swaps (run 33; -34.4 ps in run 32),
   inside the splitter (`last_start[0]` to `far_reach_measured[19]`, 4
   endpoints), whose capture register is clocked 89.3 ps before its launch
