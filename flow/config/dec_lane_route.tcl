@@ -48,3 +48,13 @@ set memory_clock_cell BUFx12_ASAP7_75t_L
 # peak 26.4 GB). Built alone by make, it routes at 14; its result repeats
 # only at this count.
 set route_threads 14
+
+# Far clock sinks move to their nearest leaf after the tree is built (see
+# cts.tcl). Run 33's tree builder left u_store.u_flush.buffer_count[1][1] on
+# the trunk buffer clkbuf_3_2_0_clk_regs, 52.1 um away, at 62.2 ps of clock
+# pin slew at TT (60 ps allowed). In a scratch session on that run's clock
+# tree database it was the only clock pin over 40 um from its buffer and
+# moved to clkbuf_leaf_72_clk_regs, 3.3 um away; with leaves limited to 20
+# sinks no leaf near it had room, so the lane keeps 24.
+set clock_sink_max_um 40
+set clock_leaf_max_sinks 24

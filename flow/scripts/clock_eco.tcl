@@ -17,10 +17,16 @@
 # first written, wrote its database to a file named after a pin object,
 # because this script set the stage's variable "output".
 
-# The root net of a tree buffer: the name of the leaf above it or itself
+# The root net of a tree buffer: the name of the leaf above it or itself, or
+# of a trunk buffer (clkbuf_3_2_0_clk_regs, clkbuf_4_4__f_clk), on which the
+# tree builder can leave a sink: run 33's lane had a register 52.1 um from
+# such a buffer, at 62.2 ps of clock pin slew at TT.
 proc clock_root {inst} {
   for {set depth 0} {$depth < 50} {incr depth} {
     if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> root]} {
+      return $root
+    }
+    if {[regexp {^clkbuf_\d+(?:_\d+)*_+(?:f_)?(.+)$} [$inst getName] -> root]} {
       return $root
     }
     set input [$inst findITerm A]

@@ -150,8 +150,14 @@ Every item that signoff fails stands in `signoff/pending` with its figure.
   trunk buffer `clkbuf_3_2_0_clk_regs` 52.1 um away, clocked at 121.2 ps
   against up to 306.7 ps over the lane. The lane's clock tree stage runs
   no far sink move, and the move in `flow/scripts/clock_eco.tcl` finds the
-  root of a sink's driver through leaf buffer names only, so it leaves a
-  sink on a trunk buffer where it is (scratch test on run 33's clock tree).
+  root of a sink's driver through leaf buffer names only, so it left a
+  sink on a trunk buffer where it was (scratch test on run 33's clock
+  tree). The commit after run 33's records gives the lane a far sink move
+  at 40 um and lets the move take a trunk buffer's root; on run 33's clock
+  tree database this moved that register alone, to a leaf 3.3 um away. No
+  lane has been built with it: the committed lane settings now differ
+  from those that built run 33, so `make` builds the lane again from its
+  clock tree stage, and the top after it.
 - Hold after the top's clock tree. Run 30's stage repaired 1,808 endpoints
   with 3,110 buffers and mended 434 more, and ended at -9.9 ps (run 28:
   3,741 endpoints, -30.3 ps). Legalizing the hold buffers costs setup (run
