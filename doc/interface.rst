@@ -143,8 +143,8 @@ Closing beat     17       0       Lane 0, data 0, ``m_axis_tlast`` 1
 A string field gives its column a descriptor with the heap offset at
 ``[63:32]`` and the length in bytes at ``[31:0]``. The heap offset is the
 position of the string's first byte in the lane's heap stream, counted from 0
-at the start of each batch. An empty string gives a descriptor with length 0 and
-no heap bytes.
+at the start of each batch. An empty string gives a descriptor with length 0,
+the current heap position as its offset, and no heap bytes.
 
 ======  =======================================================================
 Word    Segment index chunk
@@ -181,9 +181,9 @@ counts in the segment index chunks. The block guarantees the following order:
   order. The last of the four carries ``m_axis_tlast``. Each lane's batch-end
   index follows all of that lane's other chunks of the batch.
 - The chunks of one lane and one stream arrive in stream order.
-- Chunks of one lane leave in the order in which they filled. A segment index
-  can therefore arrive before the chunk that holds the last values of its
-  segment.
+- Between the streams of one lane the order is free, except that the
+  batch-end sequence (partial chunks in column order, then the heap chunk, then
+  the batch-end index) comes last.
 - The order between chunks of different lanes is free.
 
 When a column has no pending values at a batch end, no chunk is sent for it. A
@@ -248,15 +248,18 @@ Each error is counted once in the lane's ``LANE_ERRORS`` register.
    * - Wire type 3, 4, 6 or 7, field number 0, a tag longer than 5 bytes or a
        varint longer than 10 bytes
      - One error, the rest of the record is skipped
-   * - A field that runs past the record end, or a packed element that runs
-       past the end of its field
+   * - A field that runs past the record end
+     - One error, nothing of that field is written, the rest of the record is
+       skipped
+   * - A packed element that runs past the end of its field
      - One error, the rest of the record is skipped
    * - Packed fixed array whose length is not a multiple of 4 or 8
      - One error, no element of it is written, the rest of the record is
        skipped
 
-Values written before a fault stay, including earlier elements of the same
-packed array.
+A field counts one error, however many of these faults it has. Values
+written before a fault stay, including earlier elements of the same packed
+array.
 
 Register port
 =============
@@ -294,9 +297,10 @@ Address       Name                  Access  Reset      Content
                                                        the active half in bit
                                                        0.
 0x41          ``STATUS``            RO      see below  Status bits
-0x42          ``RECORDS_ACCEPTED``  RW      0          Records dealt to the
-                                                       lanes. Any write clears
-                                                       it.
+0x42          ``RECORDS_ACCEPTED``  RW      0          Records taken whole,
+                                                       counted as each one
+                                                       completes. Any write
+                                                       clears it.
 0x43          ``RECORDS_DROPPED``   RW      0          Records dropped. Any
                                                        write clears it.
 0x44 to 0x47  ``LANE_ERRORS[k]``    RW      0          Errors found by lane k.
@@ -320,9 +324,10 @@ Bit  ``STATUS`` field  Meaning
                        buffer and no request.
 3    Discarding        The splitter is discarding input after a core reset or a
                        framing fault.
-4    Batch open        The splitter has accepted a beat since the last batch
-                       end. Cleared by ``s_axis_tlast`` and by the batch end of
-                       a commit.
+4    Batch open        The splitter has taken a beat, or the held rest of
+                       one, since the last batch end. Cleared by
+                       ``s_axis_tlast`` and by the batch end of a commit. It
+                       stays 0 during the discard that follows a core reset.
 ===  ================  ========================================================
 
 After a core reset ``STATUS`` reads 0 in bits 0 and 4, 1 in bits 1 and 2
@@ -410,7 +415,11 @@ Where requests meet
        with ``s_axis_tlast``, that beat ends the batch and the commit adds no
        batch end. If bytes follow the record in that beat, they and the
        ``s_axis_tlast`` belong to the next batch. A commit adds a batch end
-       only when a beat has been accepted since the last one.
+       only when a beat, or the held rest of one, has been taken since the last
+       batch end.
+   * - Commit and the discard after a framing fault
+     - The commit waits for the ``s_axis_tlast`` that ends the discard, and adds
+       no batch end of its own.
    * - Commit and register accesses on the schema store
      - They cannot meet, because one access is in progress at a time and the
        commit is acknowledged after its load.

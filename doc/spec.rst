@@ -368,11 +368,12 @@ Register  ``reg_clk``  5 ns, asynchronous to ``clk``  10 ns
 ========  ===========  =============================  =========
 
 ``reg_clk`` clocks only the register front end, which holds the register
-port's handshake and read data. Everything else runs on ``clk``. Uncertainty is
-28 ps for setup and 8 ps for hold in both modes. The two clocks meet only in the
-register handshake, through ``sync_2ff`` on the request, acknowledge and
-``busy``, with the captured address, data and read data held stable by the
-protocol.
+port's handshake and read data. Everything else runs on ``clk``. ``reg_clk``
+may stop while no register access is in progress, and the block decodes on.
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes. The two clocks
+meet only in the register handshake, through ``sync_2ff`` on the request,
+acknowledge and ``busy``, with the captured address, data and read data held
+stable by the protocol.
 
 Modes
 -----
