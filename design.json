@@ -86,7 +86,8 @@
       "+test=commit_core_reset",
       "+test=commit_reg_reset",
       "+test=idle",
-      "+test=registers"
+      "+test=registers",
+      "+test=dropped"
     ],
     "timescale": "1ns/1ps"
   },

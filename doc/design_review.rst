@@ -13,7 +13,7 @@ The specification carries
 all fixes below, as built. The bench runs are named as in the Ieper-DEC
 specification, section Verification.
 
-The bench runs on the RTL, and all eleven runs pass. A finding is marked as
+The bench runs on the RTL, and all twelve runs pass. A finding is marked as
 passed when all of its covering runs pass. The floorplan findings are covered
 by the floorplan stages of runs 04 and 05 and by ``flow/check_floorplan.tcl``
 in CI.

@@ -428,7 +428,9 @@ Where requests meet
        commit that half again.
    * - Commit and core reset
      - The commit is performed again after the reset and acknowledged once. The
-       named half is active afterwards.
+       named half is active afterwards. A commit that meets the discard after a
+       core reset is performed without waiting for input, and the discard goes
+       on after it.
    * - Commit and register reset
      - The request is withdrawn. The commit is performed if the core had taken
        it, and otherwise not. No stale acknowledge reaches a later access.

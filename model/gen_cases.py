@@ -662,6 +662,37 @@ def identified_record(rng, identifier, size):
     return pad_record(body, size + (size == 129), rng)
 
 
+def stop_schemas():
+    """Two halves with the same field numbers in other columns and promotions"""
+    old = [m.entry(1, 0, m.KIND_VARINT), m.entry(2, 1, m.KIND_VARINT, m.PROMO_ZIGZAG),
+           m.entry(3, 2, m.KIND_STRING), m.entry(4, 3, m.KIND_VARINT)]
+    new = [m.entry(1, 6, m.KIND_VARINT, m.PROMO_ZIGZAG), m.entry(2, 4, m.KIND_VARINT, m.PROMO_SEXT32),
+           m.entry(3, 9, m.KIND_STRING), m.entry(4, 11, m.KIND_VARINT, m.PROMO_ZEXT32)]
+    return old, new
+
+
+def beat_groups(rng, identifier, beats, short=False):
+    """Exactly the given number of beats of records that end on beat edges,
+    in groups of one to five beats, or in one-beat groups of three records"""
+    data = bytearray()
+    while len(data) < beats * m.BEAT_BYTES:
+        left = beats - len(data) // m.BEAT_BYTES
+        size = (1 if short else rng.randrange(1, min(5, left) + 1)) * m.BEAT_BYTES
+        start = len(data)
+        if short:
+            for _ in range(2):
+                body = m.field_varint(1, identifier) + m.field_varint(2, rng.randrange(1 << 14))
+                data += m.record(body + m.field_varint(4, identifier))
+                identifier += 1
+        elif rng.random() < 0.5:
+            while size - (len(data) - start) > 100:
+                data += identified_record(rng, identifier, rng.randrange(40, 90))
+                identifier += 1
+        data += pad_record(m.field_varint(1, identifier), size - (len(data) - start), rng)
+        identifier += 1
+    return bytes(data)
+
+
 def case_commit():
     """The commit lands on a record boundary that depends on timing, so every
     boundary in the window gets its own variant of the expected output"""
@@ -734,6 +765,43 @@ def case_commit():
         data += identified_record(rng, identifier, rng.randrange(100, 300))
         identifier += 1
     paused_commit(case, bytes(data), stop, (old, new), 1)
+
+    # Load two halves that place the same fields in other columns
+    old, new = stop_schemas()
+    case.write_half(0, old)
+    case.commit(0)
+    case.write_half(1, new)
+
+    # Fill the ingress buffers and the splitter with the output blocked
+    # The block takes in 454 beats of this stream before s_axis_tready stays
+    # low. The source stops 2 beats short, so beats taken before the commit
+    # still wait in the splitter stages when it arrives.
+    case.op(OP_READY, arg=READY_LOW)
+    case.op(OP_GO)
+    stop = 452
+    data = beat_groups(rng, 0, 700, short=True) + beat_groups(rng, 5000, 200)
+    first = case.beat_count()
+    number = case.add_beats(data, {})
+    case.hold(first + stop - 1)
+    case.hold()
+    split = m.accepted_starts(data).index(stop * m.BEAT_BYTES)
+    for batches in case.variants:
+        for part, schema in zip(m.split_input_batch(data, {stop: 255}, split_at=split), (old, new)):
+            m.finish_batch(part, m.table(schema))
+            part.input_batch = number
+            batches.append(part)
+
+    # Commit with the source stopped, then let the output move
+    case.op(OP_WAIT_BEATS, first + stop)
+    case.op(OP_WAIT_CYCLES, 300)
+    case.op(OP_START_WRITE, 1, addr=m.REG_COMMIT)
+    case.op(OP_WAIT_CYCLES, 1000)
+    case.op(OP_READY, arg=READY_HIGH)
+    case.op(OP_WAIT_ACCESS)
+    case.op(OP_READ, 1, addr=m.REG_COMMIT)
+    case.op(OP_GO)
+    case.op(OP_WAIT_QUIET)
+    case.op(OP_CHECK_COUNTERS)
     case.op(OP_END)
     return case
 
@@ -888,6 +956,48 @@ def case_commit_core_reset():
             data += identified_record(rng, identifier, rng.randrange(40, 200))
             identifier += 1
         case.send(bytes(data))
+    case.hold()
+    case.op(OP_WAIT_QUIET)
+    case.op(OP_CHECK_COUNTERS)
+
+    # Stop the source in mid-batch on a beat edge
+    case.op(OP_GO)
+    data = bytearray()
+    identifier = 0
+    while identifier < 24:
+        data += identified_record(rng, identifier, rng.randrange(40, 200))
+        identifier += 1
+    align(data, 0, rng, m.BEAT_BYTES)
+    stop = len(data) // m.BEAT_BYTES
+    while len(data) < stop * m.BEAT_BYTES + 1500:
+        data += identified_record(rng, identifier, rng.randrange(40, 200))
+        identifier += 1
+    first = case.beat_count()
+    case.send(bytes(data), {stop: 255})
+    case.hold(first + stop - 1)
+    case.op(OP_WAIT_BEATS, first + stop)
+    case.op(OP_WAIT_QUIET)
+
+    # Reset the core during a commit, with no input to end the discard
+    # The output is blocked, so no chunk of the cut batch leaves before the
+    # reset.
+    case.op(OP_READY, arg=READY_LOW)
+    case.op(OP_START_WRITE, 0, addr=m.REG_COMMIT)
+    case.op(OP_WAIT_CYCLES, 24)
+    case.op(OP_CORE_RESET, 10)
+    case.op(OP_WAIT_ACCESS)
+    case.op(OP_READY, arg=READY_HIGH)
+    case.op(OP_READ, 0, addr=m.REG_COMMIT)
+    case.op(OP_WAIT_QUIET)
+    case.op(OP_READ, 0x06, addr=m.REG_STATUS, mask=0x17)
+
+    # Finish the cut batch, then decode with the committed half
+    case.lane_schema = list(case.store[0])
+    case.op(OP_GO)
+    data = bytearray()
+    for index in range(40):
+        data += identified_record(rng, 500 + index, rng.randrange(40, 200))
+    case.send(bytes(data))
     case.hold()
     case.op(OP_WAIT_QUIET)
     case.op(OP_CHECK_COUNTERS)
@@ -1079,6 +1189,67 @@ def case_registers():
     return case
 
 
+def sized_record(rng, identifier, size):
+    return pad_record(m.field_varint(1, identifier), size + (size == 129), rng)
+
+
+def cut_batch(rng, size):
+    """Records of 40 to 500 bytes, then one that s_axis_tlast cuts within
+    its first 60 bytes"""
+    data = bytearray()
+    while len(data) < size:
+        data += sized_record(rng, len(data), rng.randrange(40, 500))
+    cut = sized_record(rng, 0, rng.randrange(40, 500))
+    return bytes(data + cut[:rng.randrange(1, min(60, len(cut)))])
+
+
+def case_dropped():
+    case = Case("dropped", 113)
+    case.setup(reset_schema())
+    rng = case.rng
+
+    # Read the status in the discard after a framing fault
+    first = case.beat_count()
+    data = bytes.fromhex("020805808080")
+    data += bytes(m.BEAT_BYTES - len(data)) + bytes([0x22]) * (3 * m.BEAT_BYTES)
+    case.send(data)
+    case.hold(first + 2)
+    case.hold()
+    case.op(OP_WAIT_QUIET)
+    case.op(OP_WAIT_CYCLES, 200)
+    case.op(OP_READ, 0x1A, addr=m.REG_STATUS, mask=0x1F)
+    case.op(OP_GO)
+    case.op(OP_WAIT_QUIET)
+    case.op(OP_READ, 0x06, addr=m.REG_STATUS, mask=0x1F)
+    case.op(OP_CHECK_COUNTERS)
+
+    # Cut a record in the beat after the one where it overflows its segment
+    # The cut record starts at byte 2,000, so beat 63 holds its bytes 16 to 25.
+    case.op(OP_GO)
+    data = bytearray()
+    for identifier in range(20):
+        data += sized_record(rng, identifier, 100)
+    data += sized_record(rng, 20, 101)[:26]
+    case.send(bytes(data))
+    data = bytearray()
+    for identifier in range(30):
+        data += sized_record(rng, 100 + identifier, 100)
+    case.send(bytes(data))
+    case.hold()
+    case.op(OP_WAIT_QUIET)
+    case.op(OP_CHECK_COUNTERS)
+
+    # Cut records at random
+    case.op(OP_GO)
+    for _ in range(24):
+        case.send(cut_batch(rng, rng.randrange(300, 4000)))
+    case.hold()
+    case.op(OP_WAIT_QUIET)
+    case.op(OP_CHECK_COUNTERS)
+    case.op(OP_END)
+    return case
+
+
 CASES = [
     case_workload,
     case_strings,
@@ -1091,6 +1262,7 @@ CASES = [
     case_commit_reg_reset,
     case_idle,
     case_registers,
+    case_dropped,
 ]
 
 

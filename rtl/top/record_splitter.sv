@@ -102,6 +102,7 @@ module record_splitter
   logic [5:0]        input_valid_end;
   logic [1:0]        fifo_last;
   logic [1:0]        fifo_token;
+  logic [1:0]        fifo_after_stop;
   logic              fifo_write_index;
   logic              fifo_read_index;
   logic [1:0]        fifo_count;
@@ -187,6 +188,17 @@ module record_splitter
     end
   end
 
+  // Mark the entries taken while stop_req is high. The marks clear whenever
+  // stop_req is low, so beats still held from an earlier commit count as
+  // taken before the next one.
+  always_ff @(posedge clk) begin
+    if (!stop_req) begin
+      fifo_after_stop <= 2'b00;
+    end else if (entry_push) begin
+      fifo_after_stop[fifo_write_index] <= 1'b1;
+    end
+  end
+
   // track the source's batch across core resets
   always_ff @(posedge clk) begin
     if (power_on_clear) begin
@@ -201,6 +213,7 @@ module record_splitter
   logic [255:0]      head_data;
   logic              head_last;
   logic              head_token;
+  logic              head_after_stop;
   logic [5:0]        head_valid_end;
   logic [31:0][6:0]  decode_next;
 
@@ -208,6 +221,7 @@ module record_splitter
   assign head_valid_end = fifo_valid_end[fifo_read_index];
   assign head_last = fifo_last[fifo_read_index];
   assign head_token = fifo_token[fifo_read_index];
+  assign head_after_stop = fifo_after_stop[fifo_read_index];
 
   for (genvar position = 0; position < 32; position++) begin : g_decode
     logic [23:0] prefix;
@@ -480,6 +494,9 @@ module record_splitter
   logic [15:0][3:0]  stage3_hop_index;
   logic [1:0][21:0]  stage3_cross_span;
   logic [1:0][1:0]   stage3_cross_fate;
+  logic              stage1_after_stop;
+  logic              stage2_after_stop;
+  logic              stage3_after_stop;
 
   always_ff @(posedge front_clk) begin
     if (!rst_n) begin
@@ -503,6 +520,19 @@ module record_splitter
     stage3_hop_index <= hop_index;
     stage3_cross_span <= cross_span;
     stage3_cross_fate <= cross_fate;
+  end
+
+  // carry the stop marks with the stages
+  always_ff @(posedge clk) begin
+    if (!stop_req) begin
+      stage1_after_stop <= 1'b0;
+      stage2_after_stop <= 1'b0;
+      stage3_after_stop <= 1'b0;
+    end else if (front_advance) begin
+      stage1_after_stop <= head_after_stop;
+      stage2_after_stop <= stage1_after_stop;
+      stage3_after_stop <= stage2_after_stop;
+    end
   end
 
   // Start offset loop
@@ -545,6 +575,11 @@ module record_splitter
   logic        halt_at_rest;
   logic        halting;
   logic        at_rest;
+  logic        earlier_here;
+  logic        earlier_behind;
+  logic        discard_halting;
+  logic        discard_halted;
+  logic        discard_hold;
 
   logic        pass_valid_next;
   logic        pass_write_next;
@@ -628,14 +663,30 @@ module record_splitter
   assign cross_fault = is_cross && (fate == FATE_FAULT);
   assign starts_here = start_in_beat && !cross_fault;
 
-  // decide whether a commit stops here
-  assign halt_on_beat = beat_valid && start_in_beat && !cross_fault
+  // find entries taken before the stop request
+  assign earlier_here = stage3_valid && !stage3_after_stop;
+  assign earlier_behind = ((fifo_count != 2'd0) && !head_after_stop)
+                        || (stage1_valid && !stage1_after_stop)
+                        || (stage2_valid && !stage2_after_stop);
+
+  // Decide whether a commit stops here. Every beat taken before stop_req rose
+  // goes through first, so the stop falls at the first record start in a
+  // beat taken after it, or at rest once no earlier entry is left.
+  assign halt_on_beat = beat_valid && stage3_after_stop && start_in_beat && !cross_fault
                       && !(stage3_last && span >= {16'd0, stage3_valid_end});
   assign at_rest = (source == SOURCE_SKIP) && (skip == 22'd0) && (head == HEAD_NONE);
-  assign halt_at_rest = !beat_valid && at_rest;
+  assign halt_at_rest = !beat_valid && at_rest && !earlier_behind;
   assign halting = (mode == MODE_RUN) && stop_req && (halt_on_beat || halt_at_rest);
-  assign halt_hold = halting || (mode == MODE_HALTED);
-  assign hold_input = halting || ((mode == MODE_HALTED) && stop_req);
+
+  // The discard after a core reset can wait for input indefinitely, so a
+  // commit stops it between beats and the discard goes on afterwards.
+  assign discard_halting = (mode == MODE_DISCARD_RESET) && stop_req && !discard_halted
+                         && !earlier_here && !earlier_behind;
+  assign discard_hold = discard_halting || discard_halted;
+
+  assign halt_hold = halting || (mode == MODE_HALTED) || discard_hold;
+  assign hold_input = halting || ((mode == MODE_HALTED) && stop_req) || discard_halting
+                    || (discard_halted && stop_req);
 
   // words that a carried or near record still needs past this beat
   assign head_need_next = (span[21:12] != 10'd0) ? 7'd127
@@ -695,7 +746,7 @@ module record_splitter
       end
 
       MODE_DISCARD_RESET, MODE_DISCARD_FAULT: begin
-        if (beat_valid && stage3_last) begin
+        if (beat_valid && stage3_last && !discard_hold) begin
           pass_valid_next = 1'b1;
           pass_close_next = 1'b1;
           pass_batch_end_next = mode == MODE_DISCARD_FAULT;
@@ -787,6 +838,7 @@ module record_splitter
       skip <= 22'd0;
       splitter_batch_open <= 1'b0;
       far_measured <= 1'b0;
+      discard_halted <= 1'b0;
     end else begin
       mode <= mode_next;
       source <= source_next;
@@ -794,6 +846,7 @@ module record_splitter
       skip <= skip_next;
       splitter_batch_open <= splitter_batch_open_next;
       far_measured <= is_far && !far_measured && !(beat_valid && stage3_last);
+      discard_halted <= stop_req && discard_hold;
     end
   end
 
@@ -910,10 +963,10 @@ module record_splitter
     if (!rst_n) begin
       stopped <= 1'b0;
     end else begin
-      stopped <= (mode == MODE_HALTED) && !pass_valid;
+      stopped <= ((mode == MODE_HALTED) || discard_halted) && !pass_valid;
     end
   end
 
-  assign discarding = mode == MODE_DISCARD_RESET;
+  assign discarding = (mode == MODE_DISCARD_RESET) || (mode == MODE_DISCARD_FAULT);
 
 endmodule

@@ -248,6 +248,10 @@ module segment_control
         close_start[slot[0]] = start_now;
         close_end[slot[0]] = end_now;
         slot = slot + 2'd1;
+      end else if (open_slot[slot[0]]) begin
+        // Withdraw an open made in this same pass rather than cancel it,
+        // because the buffer update lets an open outweigh a cancel.
+        open_slot[slot[0]] = 1'b0;
       end else begin
         cancel_slot[slot[0]] = 1'b1;
       end

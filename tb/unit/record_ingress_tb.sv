@@ -492,7 +492,7 @@ module record_ingress_tb;
         idle(SHORT_PAUSE);
         apply_reset(1'b0);
         expected_dropped = 1;
-        if (!discarding || !batch_open) begin
+        if (!discarding || batch_open) begin
           fail("no discard after a core reset in mid-batch");
         end
       end
