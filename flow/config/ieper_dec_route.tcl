@@ -56,6 +56,11 @@ set scan_hold_margin 30
 # from scan_in[4] into the register front end's chain (req_wdata[4]/SI)
 # with 30 ps here, so the scan inputs keep 45 ps.
 set scan_hold_margin 45
+# Run 33 kept 45 ps here and read -6.3 ps at SS and -7.8 ps at FF at
+# sign-off from scan_in[4] to req_wdata[6]/SI, 51 ps below this stage's
+# estimate, so the scan inputs keep 70 ps. Shift setup has over 6 ns to
+# spare on these paths.
+set scan_hold_margin 70
 # Far clock sinks move to their nearest leaf after the tree is built (see
 # cts.tcl): 19 pins on run 17's routes were 60 to 90.7 um from their buffer,
 # where the tree builder's clusters are 30 um across.
@@ -119,6 +124,10 @@ set repair_passes 2
 # and sign-off found 45 at SS, 20 of them among those 44: a third pass
 # repairs the wires of the second pass's buffers.
 set repair_passes 3
+# Run 33's third pass left 23 pins over on the routes of its reroute, and
+# sign-off found 22 at SS (up to 0.411 ns), so a fourth pass repairs the
+# third pass's wires.
+set repair_passes 4
 # On the same pins the extracted slew exceeded the global routes' estimate
 # by up to 13% (498 to 562 ps), so slew and capacitance keep 15%.
 set grt_repair_design_options {-slew_margin 15 -cap_margin 15}
