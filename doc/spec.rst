@@ -174,12 +174,13 @@ bytes of the 32-byte span (the window).
 Whether a length-delimited field is a string, a packed array or a field to skip
 is known only at the lookup. Every length-delimited field, unknown ones
 included, therefore holds the window until the lookup has decided (R2). This
-costs about 3 cycles for each such field, not for each element, and the queue
-keeps its bytes until they are accepted. The window then continues in string or
-packed mode from the payload start, or past the payload. A packed varint array
-takes up to 2 elements per window and one extra cycle per 16 bytes. A packed
-fixed64 array takes up to 2 elements per window and a packed fixed32 array up to
-``FIELD_SLOTS``. The carry unit holds a string or packed array that is still
+costs 3 cycles for each such field, not for each element, and the queue keeps
+its bytes until they are accepted. The requirements' next-window start in one
+cycle is therefore not met on length-delimited fields, which take 2 cycles
+more. The window then continues in string or packed mode from the payload
+start, or past the payload. A packed varint array takes up to 2 elements per
+window and one extra cycle per 16 bytes. A packed fixed64 array takes up to 2
+elements per window and a packed fixed32 array up to ``FIELD_SLOTS``. The carry unit holds a string or packed array that is still
 open at the window's end, with its remaining length, column and kind.
 
 String bytes go to the heap at up to 16 bytes per cycle through an alignment
@@ -672,13 +673,14 @@ lane ports. The same split applies in ``shift`` at 10 ns. The budget is one set
 for all four seats, and the outer lanes' 200 um flush wires must fit in the
 top's 585 ps like the inner lanes' 100 um.
 
-The set is rebudgeted once, from flat timing of the assembled top with extracted
-parasitics of both levels. For each port group (ingress, credit, flush data and
-request, grant, schema load, status, test), the boundary is moved to where the
-worst of the four instances leaves equal slack on both sides of the lane pins.
-The result is again one set for all four seats, with no per-instance exception.
-Slack per port group and per instance is recorded before and after the
-rebudget, and both budget versions are handed over.
+The requirements ask for the set to be rebudgeted once, from flat timing of the
+assembled top with extracted parasitics of both levels. For each port group
+(ingress, credit, flush data and request, grant, schema load, status, test), the
+boundary is to move to where the worst of the four instances leaves equal slack
+on both sides of the lane pins, again as one set for all four seats with no
+per-instance exception, and slack per port group and per instance is to be
+recorded before and after. This rebudget has not been made. Every layout and
+sign-off of the lane uses the first budget above, and no second budget exists.
 
 Flush bound
 -----------
@@ -788,16 +790,24 @@ Run                    Content
                        wider than 15 bits, fields running past their record,
                        counters
 ``backpressure``       Random ``m_axis_tready`` with long low periods
-``commit``             Commit in mid-traffic
+``commit``             Commit in mid-traffic, with the source paused inside a
+                       record, while an oversized record is skipped, and with
+                       the source stopped at a record end behind a blocked
+                       output
 ``core_reset``         Core reset alone in mid-batch and between batches, with
                        a register access in the first cycle after it
 ``reg_reset``          Register reset alone in mid-traffic, with an access in
                        the first cycle after it
-``commit_core_reset``  Core reset during a commit
+``commit_core_reset``  Core reset during a commit, and during a commit in
+                       mid-batch with no input to end the discard
 ``commit_reg_reset``   Register reset during a commit
 ``idle``               Source pauses inside and outside records
 ``registers``          Register map, counters, unmapped addresses, committing
                        the active half
+``dropped``            ``STATUS`` during the discard after a framing fault,
+                       records cut by ``s_axis_tlast`` in the beat after they
+                       overflow their segment, random batches that each end in
+                       a cut record
 =====================  ========================================================
 
 The merger's assertion checks the flush bound in all runs, and the bench
@@ -821,9 +831,11 @@ Check                      What fails it
                            after reset, in Icarus from unknown flops, on the
                            RTL and on the synthesized netlists
 ``target_checks.sh``       A chunk that is not in the output register 6 cycles
-                           after its grant while ``m_axis_tready`` is high, or
-                           a field window whose next start is not taken in the
-                           next cycle, over the 11 bench runs
+                           after its grant while ``m_axis_tready`` is high, a
+                           field window whose next start is not taken in the
+                           next cycle, or a length-delimited field after whose
+                           stop the window waits more than one cycle for the
+                           lookup's verdict, over all bench runs
 ``flat_timing.tcl``        Negative setup or hold slack in any mode and corner
                            of both levels timed flat, each lane with its own
                            SPEF, reported per lane port group and instance
