@@ -418,3 +418,14 @@ record check holds later runs to them.
      - 0
      - 54,001
      - `33 <33_clean_build.rst>`__
+   * - 34
+     - lane
+     - 71d7857, scripts 3f2e9bc
+     - ``make lane-views`` from an empty build folder with the far clock sink move: every stage to GDS and views, ECO (3 rounds), sign-off PASS
+     - +2.3
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 72,715
+     - `34 <34_splitter_mends.rst>`__
