@@ -98,3 +98,74 @@ Clock pin slew 41.2 ps at TT (60 allowed; run 33: 62.2 ps), port skew 25.2
 ps at SS (47.15 allowed). Worst setup +2.3 ps
 (``u_boundary_finder.staged_two[15]`` to ``rows[18]``). Static drop 0.81% on
 VDD and 0.73% on VSS (1.0% allowed). Mutant survivors 10 and 28, as before.
+
+Top
+---
+
+``make top`` on this run's lane views, from 17:27, with the top's
+synthesis of 31e9c86 (41,969 cells, 10,054 flops) run before it. Stage times
+(seconds): floorplan 15, grid 214, placement 767, clock tree 860, global
+routing with four repair passes 5,220 (run 33: 3,331 with three). Die
+515.21 x 280.80 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Cells
+   * - Placement (ideal clocks)
+     - +10.7
+     - 0.0
+     - -10.6
+     - 47,035
+   * - Clock tree, after repair
+     - -2.3
+     - -0.005
+     - -12.7
+     - 51,460
+   * - Global route, after four repair passes
+     - -12.5
+     - -0.075
+     - +13.6
+     - 54,605
+
+The clock tree stage split 24 clock gates into 533 clones and mended the
+scan inputs' shift hold with 9 buffers to 76.1 ps on placement estimates
+(70 ps kept). The repair passes on the global routes found 794, 187, 121
+and 79 pins over the slew limit, each on the routes of the pass before, and
+the last reroute still reads 487.96 ps at ``place15122/A`` on its own
+routes; the worst setup path runs from the segment queue's
+``queue_count[13]`` to the enable of the pass gate's ``u_icg_clone5``.
+
+Detailed routing did not converge in the session: 25,969 violations after
+the first pass, then 7,216, 6,506, 1,757, 1,171, 875, 577, 490, 332, 295,
+163, 106, 64, 44, 40, 23 and 13, 6 from the 22nd iteration and 3 from the
+27th to the 32nd, at over 2 hours (run 33's top routed clean in 3,067 s).
+The stage stops on any violation left at its 64th iteration, since the
+top's ECO stage swaps threshold voltages alone and routes nothing. The top
+of 31e9c86 therefore has no routed database, no GDS and no sign-off, and the
+project's own checks that read the final top (flat timing, scan shift on
+the top, SLVT share, the top's floorplan check on the final database) were
+not run on it. The figures of the top in the README stay those of run 33,
+marked as of the RTL before the mends.
+
+.. image:: img/ieper_dec_place_run34.png
+   :width: 480
+   :alt: Top after placement, run 34
+
+Own checks of this session
+--------------------------
+
+- Target checks at 31e9c86 (``make target-checks``, 34 s): the flush bound
+  passes over the 12 runs (slowest timed chunk 6 cycles); the window start
+  fails: 2,935 of 2,935 length-delimited fields wait 2 cycles beyond the one
+  allowed, 22,883 field windows resolve in one cycle.
+- Four-state simulation on the RTL and both synthesized netlists of
+  31e9c86: PASS (233 s).
+- CI (``.ci/run`` in a fresh clone with an empty HOME) at 99e303c: EXIT 0 in
+  about 17 minutes.
+- Sign-off of the top's lock, design, bench, mutants and coverage at
+  31e9c86 (``--only``, 530 s): all pass; mutant survivor 104 as before.

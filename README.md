@@ -68,6 +68,18 @@ Every item that sign-off fails stands in `signoff/pending` with its figure,
 under the key that sign-off prints (`NAME:CHECK:ITEM`), and every failing own
 check under the key of its script.
 
+- The top of 31e9c86. Run 34 placed it, built its clock tree and repaired
+  it on the global routes in four passes (setup -12.5 ps, hold +13.6 ps,
+  54,605 cells), but its detailed routing did not converge in the session:
+  3 violations from the 27th iteration on, after over 2 hours (run 33's top
+  routed clean in 3,067 s). The stage stops on any violation left at its
+  64th iteration, because the top's ECO stage routes nothing. The top of
+  31e9c86 has no routed database, GDS or sign-off, and flat timing, the
+  top's scan shift check and the SLVT share have not been run on it.
+- Slew at the top. The four repair passes on the global routes found 794,
+  187, 121 and 79 pins over the limit, each on the routes of the pass
+  before, and the last reroute reads up to 488 ps on its own routes (run
+  34). Run 33's sign-off, with three passes, read 22 pins at SS.
 - Next window start. Every length-delimited field (strings, packed arrays,
   unknown fields skipped by length, empty ones) holds the lane's window in
   wait mode until the lookup's verdict, 3 cycles in all against the
