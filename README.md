@@ -10,14 +10,19 @@ AXI4-Stream. It is built in ASAP7 at 1.06 GHz (943 ps). One hardened lane
 
 <img src="runs/img/ieper_dec_final_run34.png" width="480" alt="Top after the final stage, run 34: four lanes along the north edge over the strip of ingress buffers and the merger">
 
-**Status: the lane is signed off, the top is not.** Run 34 built both
-levels with `make` from an empty build folder, so every figure below comes
-from committed files. The lane reads `SIGNOFF PASS dec_lane`: all 27 checks
-pass (setup +2.3 ps, hold +8.5 ps at FF, clock pin slew 41.2 ps, DRC, LVS,
-equivalence, gate-level runs, 68.2 mW, static drop 0.81%). The top of 31e9c86, which carries the splitter mends, has not been signed off. Its last sign-off, run 33, is of the RTL before the mends: `SIGNOFF OPEN ieper_dec` with setup -26.9 ps in the splitter, shift-mode hold -7.8 ps at FF from `scan_in[4]` and slew on 22 pins open, and its figures below are marked so. Two of
-the project's own checks fail: the next window start (every length-delimited
-field takes 3 cycles, 1 allowed) and flat timing. The lane port rebudget that
-the requirements ask for has not been made.
+**Status: the lane is signed off, the top is not.** Run 34 built the lane
+with `make` from an empty build folder, so its figures come from committed
+files. It reads `SIGNOFF PASS dec_lane`: all 27 checks pass (setup +2.3 ps,
+hold +8.5 ps at FF, clock pin slew 41.2 ps at TT, DRC, LVS, equivalence,
+gate-level runs, 68.2 mW, static drop 0.81%). The top of 31e9c86, which
+carries the splitter mends, has not been signed off: in run 34 its detailed
+routing did not converge. The top's last sign-off, run 33, is of the RTL
+before the mends (`SIGNOFF OPEN ieper_dec`, with setup -26.9 ps in the
+splitter, shift-mode hold -7.8 ps at FF from `scan_in[4]` and slew on 22
+pins open), and its figures below are marked so. Two of the project's own
+checks fail: the next window start at 31e9c86 (every length-delimited field
+takes 3 cycles, 1 allowed) and flat timing (run 33). The lane port rebudget
+that the requirements ask for has not been made.
 
 ## RTL
 
@@ -66,7 +71,8 @@ sign-off of each level (lane run 34, top run 33).
 
 Every item that sign-off fails stands in `signoff/pending` with its figure,
 under the key that sign-off prints (`NAME:CHECK:ITEM`), and every failing own
-check under the key of its script.
+check under the key of its script. The top's rows are those of its last
+sign-off, run 33.
 
 - The top of 31e9c86. Run 34 placed it, built its clock tree and repaired
   it on the global routes in four passes (setup -12.5 ps, hold +13.6 ps,
@@ -93,11 +99,12 @@ check under the key of its script.
   and instance before and after, both budget versions handed over, and flat
   sign-off passing on all four instances with the second set. This has not
   been done: every lane layout and sign-off uses the first budget (65% of the
-  period outside the lane on every port), and no second budget exists. 
-- Flat timing fails (run 33: functional setup -56.9 ps at SS, shift hold -4.9 ps at SS). The input port paths into the splitter are
-  timed flat against the mean clock arrival over every register, the lanes'
-  included, about 115 ps later than over the top's own registers, which the
-  top's sign-off reads.
+  period outside the lane on every port), and no second budget exists.
+- Flat timing fails (run 33: functional setup -56.9 ps at SS, shift hold
+  -4.9 ps at SS). The input port paths into the splitter are timed flat
+  against the mean clock arrival over every register, the lanes' included,
+  which run 32 found 114 ps later than over the top's own registers, which
+  the top's sign-off reads. The shift hold misses are the `scan_in[4]` path.
 - The ECO stage at the top adds no cell and swaps threshold voltages alone.
   Every earlier round on the routed top that added cells failed to route
   clean (DRT-1231 on scan enable pins of untouched nets, then thousands of
@@ -115,11 +122,11 @@ check under the key of its script.
 - The unit benches in `tb/unit/` are run by hand only, not by `make ci` or
   sign-off.
 - `make signoff` from an empty build folder has not been timed in one
-  piece. Its stage times add up to about 5 hours one after the other (run
-  34's record).
+  piece. In run 33 its stage times added up to about 5 hours one after the
+  other; in run 34 the top's global routing (four repair passes) took 87
+  minutes and its detailed routing over 2 hours without converging.
 - The repeatability of the clock tree stage from one database to the same
   bytes has not been checked.
-
 
 ## Using the repository
 
