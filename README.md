@@ -65,6 +65,7 @@ sign-off of each level (lane run 34, top run 33).
 | Flush grant to output register | at most 6 cycles | at most 6 cycles, merger assertion and bench checker in every one of the 12 runs | `flow/checks/target_checks.sh` at 31e9c86 |
 | Next window start | resolved in one cycle | missed: every field window resolves in one cycle (22,883 over the 12 runs), but every length-delimited field waits for the lookup's verdict and takes 3 cycles, 2 more than allowed (2,935 fields: 646 strings, 208 packed varint, 60 packed fixed32, 85 packed fixed64, 1,916 skipped, 20 empty) | `flow/checks/target_checks.sh` at 31e9c86 |
 | No unknown control output after reset | four-state simulation | none over 2,118 `clk` and 397 `reg_clk` cycles of traffic, on the RTL and on both synthesized netlists of 31e9c86 | `flow/checks/four_state.sh`, run 34's session |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (run 34); top at 31e9c86: not run, no routed layout; top of the RTL before the mends: SIGNOFF OPEN, 27 checks pass, open on slack, electrical and levels (run 33) | runs 33, 34 |
 | Lane port budgets | rebudgeted once from flat timing, both versions handed over, flat sign-off passing with the second set | not done: every layout uses the first budget (65% outside the lane on every port), and no second budget exists | |
 
 ## What is open
