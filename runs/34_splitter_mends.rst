@@ -142,8 +142,12 @@ routes; the worst setup path runs from the segment queue's
 
 Detailed routing did not converge in the session: 25,969 violations after
 the first pass, then 7,216, 6,506, 1,757, 1,171, 875, 577, 490, 332, 295,
-163, 106, 64, 44, 40, 23 and 13, 6 from the 22nd iteration and 3 from the
-27th to the 32nd, at over 2 hours (run 33's top routed clean in 3,067 s).
+163, 106, 64, 44, 40, 23 and 13, 6 from the 22nd iteration, 3 from the
+27th and 2 by the 42nd. The stubborn-tile iterations then took over 15
+minutes each, and the stage was stopped by hand during its 43rd iteration,
+about 2 h 30 min in (run 33's top routed clean in 3,067 s). Where the last
+violations lay was not read, since the router writes its report only at
+the end.
 The stage stops on any violation left at its 64th iteration, since the
 top's ECO stage swaps threshold voltages alone and routes nothing. The top
 of 31e9c86 therefore has no routed database, no GDS and no sign-off, and the

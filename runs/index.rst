@@ -432,11 +432,11 @@ record check holds later runs to them.
    * - 34
      - top
      - 31e9c86, scripts 3f2e9bc, on run 34's lane
-     - ``make top``: placement, clock tree, repair on the global routes in four passes; detailed routing stuck at 3 violations from its 27th iteration, not finished in the session
+     - ``make top``: placement, clock tree, repair on the global routes in four passes; detailed routing at 2 violations in its 43rd iteration, stopped
      - -12.5 (global routes)
      - -0.075
      - +13.6
      - 0
-     - 3 (unfinished)
+     - 2 (stopped)
      - 54,605
      - `34 <34_splitter_mends.rst>`__

@@ -78,8 +78,8 @@ sign-off, run 33.
 - The top of 31e9c86. Run 34 placed it, built its clock tree and repaired
   it on the global routes in four passes (setup -12.5 ps, hold +13.6 ps,
   54,605 cells), but its detailed routing did not converge in the session:
-  3 violations from the 27th iteration on, after over 2 hours (run 33's top
-  routed clean in 3,067 s). The stage stops on any violation left at its
+  2 violations left at its 43rd iteration, where it was stopped after about
+  2 h 30 min (run 33's top routed clean in 3,067 s). The stage stops on any violation left at its
   64th iteration, because the top's ECO stage routes nothing. The top of
   31e9c86 has no routed database, GDS or sign-off, and flat timing, the
   top's scan shift check and the SLVT share have not been run on it.
